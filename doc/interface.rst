@@ -1,0 +1,487 @@
+Alwar-SSQ interface
+===================
+
+Alwar-SSQ is seen from outside through four groups of ports: the core clock with its
+AXI4 manager, the fabric clock with its AHB-Lite subordinate and interrupt, and the
+test ports. Firmware writes descriptors and coefficients over AHB-Lite, writes START,
+and waits for the interrupt. The engine then fetches pixel tiles over AXI4, filters them
+in the lane array and writes the results back over AXI4.
+
+This note gives every rule that a testbench needs. The plan gives the reasons behind
+them.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 137 MHz (7.299 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     - fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric reset, active low, asserted asynchronously and released synchronously to ``hclk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional mode; 1 bypasses the reset synchronizer and opens every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - scan chain outputs, low until the chains are stitched
+
+AXI4 manager (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The manager uses a 128-bit data bus, 32-bit addresses and one ID (0) for every
+transfer, so reads return in order and writes complete in order. Signals that AXI4
+defaults are left out: bursts are INCR, beats are 16 bytes, every write strobe is set,
+and cache, protection, lock, QoS and region are the interconnect's defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - always 0
+   * - ``m_axi_awaddr``
+     - out
+     - 32
+     - write burst address, 32-byte aligned
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - always 1 (two beats)
+   * - ``m_axi_awvalid`` / ``m_axi_awready``
+     - out / in
+     - 1
+     - write address handshake
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     - eight pixels, pixel k in bits 16k+15:16k, bits 15:12 of each pixel zero
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - set on the second beat
+   * - ``m_axi_wvalid`` / ``m_axi_wready``
+     - out / in
+     - 1
+     - write data handshake
+   * - ``m_axi_bid``, ``m_axi_bresp``
+     - in
+     - 4, 2
+     - write response; any ``bresp`` other than OKAY, or a ``bid`` other than 0, sets STATUS.AXI_ERR
+   * - ``m_axi_bvalid`` / ``m_axi_bready``
+     - in / out
+     - 1
+     - write response handshake; ``bready`` is high whenever the core is out of reset
+   * - ``m_axi_arid``
+     - out
+     - 4
+     - always 0
+   * - ``m_axi_araddr``
+     - out
+     - 32
+     - read burst address, 64-byte aligned
+   * - ``m_axi_arlen``
+     - out
+     - 8
+     - always 3 (four beats)
+   * - ``m_axi_arvalid`` / ``m_axi_arready``
+     - out / in
+     - 1
+     - read address handshake
+   * - ``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``
+     - in
+     - 4, 128, 2, 1
+     - read data; pixel k in bits 16k+11:16k, bits 15:12 ignored; any ``rresp`` other than OKAY, or an ``rid`` other than 0, sets STATUS.AXI_ERR and the data is still used
+   * - ``m_axi_rvalid`` / ``m_axi_rready``
+     - in / out
+     - 1
+     - read data handshake; ``rready`` is high whenever the core is out of reset
+
+No burst crosses a 4 KB boundary, because bursts are aligned to their own size.
+``m_axi_rlast`` is not checked; the manager counts four beats a burst. At most four read
+bursts and four write bursts are outstanding. Every ``m_axi_*`` output comes from a
+register, and every valid and ready output is low while the core is in reset.
+
+AHB-Lite subordinate (``hclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``s_ahb_hsel``
+     - in
+     - 1
+     - select
+   * - ``s_ahb_haddr``
+     - in
+     - 16
+     - byte address in the block's 64 KB window
+   * - ``s_ahb_htrans``
+     - in
+     - 2
+     - IDLE and BUSY are ignored, NONSEQ and SEQ start a transfer
+   * - ``s_ahb_hwrite``
+     - in
+     - 1
+     - write when 1
+   * - ``s_ahb_hsize``
+     - in
+     - 3
+     - must be 2 (32 bits); any other size gets an ERROR response
+   * - ``s_ahb_hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``s_ahb_hready``
+     - in
+     - 1
+     - the bus's ready; an address phase is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high
+   * - ``s_ahb_hrdata``
+     - out
+     - 32
+     - read data, valid while ``hreadyout`` is high at the end of an OKAY read
+   * - ``s_ahb_hreadyout``
+     - out
+     - 1
+     - low while a transfer waits
+   * - ``s_ahb_hresp``
+     - out
+     - 1
+     - 1 for ERROR, given as the usual two-cycle response
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, a level in the ``hclk`` domain
+
+Transfers to the core's registers and coefficients cross to ``clk`` by a four-phase
+handshake, so each one takes wait states (about eight ``hclk`` cycles). Burst types and
+protection are not decoded. A transfer to HSTATUS is answered with no wait state.
+An ERROR response is given, and a write has no effect, for:
+
+- a size other than 32 bits, or an address that is not word aligned;
+- an address that is not in the register map below;
+- any core register or coefficient while the core is in reset, or before its release
+  has crossed to ``hclk`` (HSTATUS.CORE_READY is 0);
+- a write to CTRL, START or a descriptor while STATUS.BUSY is 1;
+- a transfer that was waiting on the core when the core entered reset.
+
+Register map
+------------
+
+Registers are 32 bits wide. Fields not listed read 0 and ignore writes. Counts are
+stored as the number of iterations minus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x0000
+     - ID
+     - RO
+     - bits 31:16 0x5351, bits 15:8 version 0x01, bits 7:0 ``LANES``
+   * - 0x0004
+     - CTRL
+     - RW
+     - bits 1:0 ACC_FIRST, bits 5:4 EXE_FIRST, bit 8 IRQ_DONE_EN, bit 9 IRQ_ERR_EN
+   * - 0x0008
+     - START
+     - WO
+     - a write with bit 0 set starts a stream; reads 0
+   * - 0x000C
+     - STATUS
+     - RO, W1C
+     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 AXI_ERR (W1C)
+   * - 0x0010
+     - CYCLES
+     - RO
+     - core cycles from the start to the end of the last stream
+   * - 0x0014
+     - BUNDLES
+     - RO
+     - bundles issued in the last stream
+   * - 0x0018
+     - STEERS
+     - RO
+     - steers posted in the last stream
+   * - 0x001C
+     - RECOVERY
+     - RO
+     - cycles from the last steer's posting to the next ``m_axi_arvalid`` of a re-issued read, 0 if none
+   * - 0x0020
+     - HSTATUS
+     - RO
+     - bit 0 CORE_READY, bit 1 IRQ; answered in the ``hclk`` domain, also while the core is in reset
+   * - 0x0100 + 0x40 n
+     - access descriptor n
+     - RW
+     - n = 0 to 3, see below
+   * - 0x0200 + 0x40 n
+     - execute descriptor n
+     - RW
+     - n = 0 to 3, see below
+   * - 0x1000 + 16 v + 4 k
+     - COEF[v][k]
+     - RW
+     - coefficient vector v (0 to 255), word k (0 to 3): lane 4k+j's signed coefficient in bits 8j+7:8j
+
+START sets STATUS.BUSY, clears CYCLES, BUNDLES, STEERS and RECOVERY, and starts both
+sides at their first descriptors. When the stream ends, BUSY falls and DONE is set in the
+same cycle. ``irq`` is high while (DONE and IRQ_DONE_EN) or (AXI_ERR and IRQ_ERR_EN) holds
+in the core, two or three ``hclk`` cycles late.
+
+Access descriptor
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - description
+   * - 0x00
+     - FETCH_BASE
+     - byte address of the first read burst; bits 5:0 are ignored
+   * - 0x04
+     - FETCH_COUNT
+     - four 8-bit counts, level 0 in bits 7:0 to level 3 in bits 31:24
+   * - 0x08 + 4 l
+     - FETCH_STEP[l]
+     - signed 16-bit byte step in bits 15:0, added when level l advances; bits 5:0 ignored
+   * - 0x18
+     - DRAIN_BASE
+     - byte address of the first write burst; bits 4:0 are ignored
+   * - 0x1C
+     - DRAIN_COUNT
+     - as FETCH_COUNT
+   * - 0x20 + 4 l
+     - DRAIN_STEP[l]
+     - signed 16-bit byte step, added when level l advances; bits 4:0 ignored
+   * - 0x30
+     - ACC_CTRL
+     - bits 1:0 NEXT, bit 4 LAST
+
+Execute descriptor
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - description
+   * - 0x00
+     - COUNT
+     - four 8-bit counts, level 0 in bits 7:0 to level 3 in bits 31:24
+   * - 0x04
+     - IN_BASE
+     - bits 10:0, pixel index of the first operand in the input slot
+   * - 0x08 + 4 l
+     - IN_STEP[l]
+     - signed 12-bit pixel step in bits 11:0, added when level l advances
+   * - 0x18
+     - COEF
+     - bits 7:0 COEF_BASE, the first coefficient vector
+   * - 0x1C
+     - COEF_STEP
+     - four signed 8-bit steps, level l in bits 8l+7:8l
+   * - 0x20
+     - RES
+     - bits 6:0 RES_BASE, the first result word in the result slot
+   * - 0x24
+     - RES_STEP
+     - four signed 8-bit steps, level l in bits 8l+7:8l (the result word wraps at 128)
+   * - 0x28
+     - EXE_CTRL
+     - bits 3:0 SHIFT, bit 4 BROADCAST, bits 15:8 TILES, bits 17:16 NEXT, bit 18 LAST,
+       bit 19 IN_PLACE, bits 21:20 BR_LEVEL, bits 23:22 BR_COND, bits 25:24 BR_EXE,
+       bits 27:26 STEER_ACC
+
+Steps are in incremental form: the step of level l is what is added when level l
+advances and every level below it returns to 0, so it already holds the rewind of the
+inner levels. A level whose count is 0 runs once.
+
+Data formats
+------------
+
+A pixel is 12 bits, unsigned, in a 16-bit container. An input slot holds 2,048 pixels as
+128 row words of 16 pixels; the pixel with index p (0 to 2,047) is pixel p mod 16 of row
+word p / 16. A result slot holds 1,024 pixels as 128 result words of 8 pixels. An AXI beat
+carries eight pixels in ascending order.
+
+Streams
+-------
+
+Fetch and drain
+~~~~~~~~~~~~~~~
+
+The access side owns both input slots at the start. For each tile it takes a free input
+slot (slot 0 first, then alternating), issues the fetch bursts of one tile, and passes the
+slot to the execute side once the last beat is written. A tile is one pass of levels 0 and
+1 of the fetch loop: (COUNT0 + 1) x (COUNT1 + 1) bursts of 64 bytes, at most 64. Burst j of
+a tile fills row words 2j and 2j+1 of the slot, so the tile's bytes land in the slot in the
+order they were read. Levels 2 and 3 step from tile to tile. When every level has run, the
+access side goes on to descriptor NEXT, unless LAST is set, in which case it fetches no
+more.
+
+Result slots are drained in the same way. For each result tile that the execute side
+passes back, the access side issues (DRAIN_COUNT0 + 1) x (DRAIN_COUNT1 + 1) write bursts
+of 32 bytes at the drain loop's addresses, burst j taking result words 2j and 2j+1, and
+returns the slot to the execute side once its data has been read out. A result tile is
+at most 64 bursts. The drain loop goes on to descriptor NEXT in the same way as the
+fetch loop, on its own.
+
+Execute
+~~~~~~~
+
+The execute side owns both result slots at the start. A descriptor runs TILES + 1 tiles.
+For each tile it waits for a filled input slot and a free result slot, runs all four
+loop levels, one bundle per cycle, and then returns the input slot and passes the result
+slot to the access side once the last result is in the result bank. It then goes on to the
+next tile, to descriptor NEXT, or stops after the last tile of a LAST descriptor.
+
+Each bundle has an operand pointer P (IN_BASE plus the steps, modulo 2,048), a
+coefficient vector C and a result word R. Levels 0 and 1 are the accumulation levels:
+the bundle where both are at 0 loads the accumulator, and the bundle where both are at
+their last value closes the group and writes it back.
+
+- At level-0 index 0 the window base is W = P rounded down to even, and the bundle reads
+  the 16 pixels from W into window half 0. At level-0 index 1 it reads the 16 pixels from
+  W + 16 into half 1. Other bundles read nothing, so the window holds pixels W to W + 31.
+- Lane i (0 to ``LANES`` - 1) takes the window pixel at offset x = P - W + i, or x = P - W
+  with BROADCAST set. x must stay below 32, and below 16 while level-0 index is 0,
+  because half 1 is read one bundle later. With ``LANES`` = 16 this means P is even at
+  level-0 index 0.
+- Lane i multiplies its pixel by the signed 8-bit coefficient of lane i in vector C.
+- The accumulator is 24 bits, signed. A loading bundle sets it to the product. Every
+  other bundle adds the product and saturates the sum to the range -8,388,608 to
+  8,388,607; a saturating add sets the lane's sticky SAT flag.
+- A closing bundle rounds the accumulator a: for SHIFT s > 0 the result is
+  (a + 2^(s-1)) >> s computed in 25 bits with an arithmetic shift, for s = 0 it is a;
+  the result is then clamped to 0 to 4,095.
+- The group's results go to result words R (lanes 0 to 7) and R + 1 (lanes 8 to 15,
+  zero where there is no lane), lane j of a word in its pixel j.
+
+Because each add saturates, the result depends on the order of the taps once a lane has
+saturated. Issue stalls for one cycle when a closing bundle follows a closing bundle in the
+next cycle, because a group takes two cycles to write back. A coefficient access from AHB
+also takes one issue cycle.
+
+Branch and in-place steers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With BR_COND not 0, each time level BR_LEVEL ends (its index and all below it at their
+last values), the execute side waits until every bundle issued has been written back and
+then tests a flag: BR_COND 1 tests whether any lane's SAT flag is set, BR_COND 2 whether
+lane 0's accumulator is negative. SAT flags are then cleared. If the flag is set, the branch
+is taken: the rest of the descriptor is abandoned, the execute side posts a steer that
+names access descriptor STEER_ACC, and continues at execute descriptor BR_EXE with its
+first tile. The result slot in use is kept, and its partial results are overwritten.
+
+A descriptor with IN_PLACE set posts a steer that names STEER_ACC before its first tile,
+after the previous tile's results are in the result bank.
+
+With every steer the execute side gives back every input slot that it holds or that
+waits for it in its queue, and flips its epoch. The access side then stops fetching,
+drops the data of reads already issued, takes back both input slots, ignores tokens of
+the old epoch, and restarts its fetch loop at the named descriptor. After a branch the
+restart follows at once. After an in-place steer it waits until every result tile posted
+before the steer has been written and its write responses have returned.
+Result tiles posted before a branch are drained at the old descriptor's drain
+addresses; the drain loop moves to the named descriptor with the first result tile of
+the new epoch.
+
+From the cycle a steer is posted to the first ``m_axi_arvalid`` of the restarted fetch
+takes at most six core cycles when no write has to drain and ``m_axi_arready`` is high.
+RECOVERY records it.
+
+The stream ends when the execute side has finished its last descriptor, the access side
+has no fetch to issue, and every result tile has been written and answered.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - both ports of an input or result bank
+     - never on one slot in one cycle, because slots pass between the sides only by tokens
+   * - AHB coefficient access and execute reads
+     - the access takes one issue cycle of its own, so it waits a few cycles at most; a write
+       to the set in use lands between two bundles, in an order that is not defined
+   * - AHB write to CTRL, START or a descriptor while BUSY
+     - ERROR, no effect
+   * - AHB reads of any register while BUSY
+     - allowed; counters read as they count
+   * - read and write to one address over AXI4
+     - the read is issued first when both wait (read first); AXI4 orders nothing between
+       the channels, so a fetch that overlaps a pending drain is only safe behind an
+       in-place steer
+   * - steer and tokens in flight
+     - tokens of the old epoch are dropped by their receiver; the slots they name are
+       already returned by the steer
+   * - START while BUSY
+     - ERROR, no effect
+
+Resets
+------
+
+Each domain has its own reset, and ``hresetn`` must be held low for at least two
+``hclk`` cycles.
+
+- Core in reset, fabric running: core transfers get ERROR until HSTATUS.CORE_READY is 1,
+  which it becomes a few ``hclk`` cycles after ``rst_n`` rises. A transfer waiting on the
+  core when ``rst_n`` falls ends with ERROR. Every AXI valid and ready is low, ``irq``
+  falls, and all core registers, descriptors and counters return to reset values.
+  Coefficients are kept (they are in SRAM).
+- Fabric in reset, core running: ``s_ahb_hreadyout`` is high, ``s_ahb_hresp`` low and
+  ``irq`` low. A transfer that has reached the core completes there and its response is
+  dropped. A stream in flight goes on. The core takes no transfer until it has seen the
+  request low after either reset, so no transfer is repeated or invented.
+- A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted.
+- An AXI4 transfer may start in the second core cycle after the core's release.
+
+Reset values are 0 for every register except ID.
