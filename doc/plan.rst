@@ -1,0 +1,410 @@
+Alwar-SSQ plan
+==============
+
+Alwar-SSQ is the vector engine of a smart-camera vision processor. It is a decoupled
+access-execute stream engine: an access sequencer moves 12-bit pixel tiles between an
+AXI4 manager and on-chip banks, and an execute sequencer issues one SIMD bundle per core
+cycle from the banks through an operand crossbar into a 16-lane multiply-accumulate
+array. Firmware programs both sides over AHB-Lite. The split into an access unit and an
+execute unit that trade tokens through short queues, and the read-first memory
+arbitration, follow "Functionally Parallel Architecture for Array Processors" (sections
+"Decoupling the units", "Basic mode of queue and FIFO operation" and "Memory transfer
+controller").
+
+The block is hardened flat in IHP SG13G2 as one level, ``alwar_ssq``. Its ports,
+registers, descriptors and the rules that a testbench checks are in the interface note
+(doc/interface.rst). This plan gives the structure behind them, the clocking, the
+floorplan and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``ssq_lane`` x ``LANES``
+     - ``clk_lane``
+     - operand and coefficient registers, 12u x 8s multiply, 24-bit saturating accumulate, round and clamp
+   * - ``ssq_xbar``
+     - ``clk_lane``
+     - window halves at the input banks' outputs, coefficient register, a 32-to-1 pixel select per lane
+   * - ``ssq_exec_seq``
+     - ``clk_exec``
+     - execute descriptors, four-level loops, issue decision, bank addresses, E1 to E6 control, branch and steer
+   * - ``ssq_access_seq``
+     - ``clk_access``
+     - access descriptors, fetch and drain loops, input slot ownership, steer handling
+   * - ``ssq_mem_arb``
+     - ``clk_access``
+     - read queue (2), write queue (4), one request a cycle, read first
+   * - ``ssq_axi_mgr``
+     - ``clk_access``
+     - AXI4 channels, outstanding reads, beat routing to the input banks, write data from the result banks
+   * - ``ssq_writeback``
+     - ``clk_access``
+     - lane results into the result banks, eight pixels a cycle
+   * - ``ssq_token_queue`` x 5
+     - ``clk``
+     - in_ready, in_free, out_ready, out_free (two entries), steer (one entry)
+   * - ``ssq_regs``
+     - ``clk``
+     - control, status, counters, gate enables, core half of the register handshake, coefficient access
+   * - ``ssq_ahb_if``
+     - ``hclk``
+     - AHB-Lite subordinate, fabric half of the handshake, ``irq``
+   * - wrappers
+     - both
+     - ``ssq_sram_2p256x32``, ``ssq_sram_1p256x64``, ``ssq_clock_gate``, ``ssq_sync``, ``ssq_reset_sync``
+
+The descriptor tables sit in the sequencer that reads them, behind its root clock gate,
+so that they cost no clock power while the block is idle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - macro
+     - count
+     - port A
+     - port B
+   * - input (``u_ib0`` to ``u_ib7``)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8
+     - write, AXI read data
+     - read, execute side
+   * - result (``u_rb0`` to ``u_rb3``)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - write, lane results
+     - read, AXI write data
+   * - coefficient (``u_cb0``, ``u_cb1``)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - execute reads, AHB reads and writes in a stolen issue slot
+     -
+
+Input bank b holds pixels 2b and 2b+1 of each 16-pixel row word, and each bank takes its
+own read address, so one read returns any 16 consecutive pixels that start on an even
+column. A bank holds two tile slots of 128 addresses (2,048 pixels). A result bank holds
+two pixels a word, so the four result banks take eight pixels a cycle and hold two result
+slots of 1,024 pixels. The two coefficient banks hold 256 vectors of 16 signed 8-bit
+coefficients, lanes 0 to 7 in bank 0.
+
+The wrappers tie the BIST inputs off and the delay pins to 1, as the macros' datasheet
+asks. Synthesis shares each tie cell among up to eight pins.
+
+The read access time at the slow corner is 5.25 to 5.50 ns from the clock (the
+macros' Liberty, over its load range), so every DOUT goes straight into a register at
+the pins and nothing else shares that cycle. The address, enable and data pins have a
+hold requirement of up to 0.85 ns at the slow corner, which the layout meets with hold
+buffers at the pins.
+
+Execute pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0 issue
+     - token status, stall terms, issue, loop step; bank, coefficient and control registers loaded
+   * - E1 address
+     - addresses travel to the banks, which sample them at the end of the cycle
+   * - E2 read
+     - input and coefficient banks read; DOUT registered into the window half that the read names
+   * - E3 align
+     - crossbar select; operand and coefficient registered at the lane
+   * - E4 multiply
+     - 20-bit signed product registered
+   * - E5 accumulate
+     - load or saturating add into the 24-bit accumulator, sticky SAT flag
+   * - E6 round
+     - 25-bit round add, arithmetic shift, clamp to 0 to 4,095, result registered
+   * - W1, W2
+     - lanes 0 to 7, then 8 to 15, registered at the result banks' port A
+
+The issue decision in E0 reads only registers: the queues' empty and full flags, each
+loop level's terminal flag, the close-after-close flag, the coefficient request and the
+sequencer state. The bundle's fields come from the loop registers as they stand, and
+the decision only enables the registers, so the loop step is one add after the decision.
+Steps are stored in incremental form, which holds the rewind of the inner levels.
+
+The E0 registers hold a separate read address for each input bank: bank b reads word
+W/16, or the next word when b is below (W mod 16)/2, where W is the window base. The
+addresses then have all of E1 to cross the 1 to 1.5 mm from the sequencer to the far
+banks.
+
+Window schedule. For a group that starts at pixel P, the window base is W = P rounded
+down to even. The bundle at level-0 index 0 reads 16 pixels from W into half 0, and the
+bundle at index 1 reads from W + 16 into half 1, so the window holds 32 consecutive
+pixels. Lane i at tap offset dx takes pixel P + dx + i, so the window covers any
+``LANES`` from 12 to 16 and filters up to 16 taps wide. A read lands at the end of its own
+bundle's E2, which is after the bundle before it has aligned, so the next filter row
+needs no bubble. The first bundle of a filter row can only use half 0; this is why P is
+even there at ``LANES`` = 16. A 5x5 group therefore gives ``LANES`` results every 25
+cycles.
+
+Write-back moves eight results a cycle, so a group takes two cycles. A closing bundle
+that follows a closing bundle in the next cycle stalls for one cycle, which lets a 1x1
+kernel issue every other cycle and leaves a 5x5 kernel untouched.
+
+The accumulator saturates at each add, so once it saturates the result depends on the
+order of the taps. With 25 taps of 4,095 x 127 the sum can reach 13.1 million, past the
+24-bit range, which is why the rule is stated. The reference model follows it.
+
+Tiles, tokens and recovery
+--------------------------
+
+The access side keeps the input slots full and drains the result slots. Tokens pass
+between the sides through five queues:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - from
+     - to
+     - entries
+     - token
+   * - in_ready
+     - access
+     - execute
+     - 2
+     - slot, epoch
+   * - in_free
+     - execute
+     - access
+     - 2
+     - slot, epoch
+   * - out_ready
+     - execute
+     - access
+     - 2
+     - slot, epoch
+   * - out_free
+     - access
+     - execute
+     - 2
+     - slot
+   * - steer
+     - execute
+     - access
+     - 1
+     - kind, access descriptor, returned slots
+
+Reads are 64-byte bursts and writes 32-byte bursts. No burst crosses a 4 KB boundary.
+The arbiter takes one request a cycle and a pending read wins, as in the reference
+article's memory transfer controller.
+
+Execute steers access in two cases:
+
+- a data-dependent branch, taken on a lane flag (any lane saturated, or lane 0's
+  accumulator negative) at the end of a loop level;
+- a descriptor marked in-place, which reads a region that an earlier result tile writes,
+  so that a prefetched tile may be stale.
+
+In the cycle that it posts a steer, execute also empties its in_ready queue, gives back
+every input slot it holds, and flips its epoch. The access side stops issuing reads,
+drops the data still owed to it by counting beats, takes back both input slots, drops any
+token of the old epoch and restarts from the named descriptor. An in-place steer is
+posted only after execute has written back the last result of the tile, and the restart
+waits until out_ready is empty, the write queue is empty and no write response is
+outstanding. AXI4 does not order a read after a write on the other channel, so nothing
+short of the write response is safe.
+
+Recovery budget, from the cycle the steer is posted to the first re-issued
+``m_axi_arvalid``, with no write to drain and ``m_axi_arready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - execute pushes the steer token
+   * - 1
+     - the steer queue shows it; the access side pops it, flushes its reads and flips its epoch
+   * - 2
+     - the fetch loop is loaded from the named descriptor
+   * - 3
+     - the first read request enters the arbiter
+   * - 4
+     - the arbiter passes it to the AXI manager
+   * - 5 to 6
+     - ``m_axi_arvalid`` rises from its register
+
+The bound is six cycles, and the RECOVERY register records the last one. The Murphi
+models of doc/model_check.rst check the protocol before the RTL, at two slots,
+two-entry queues and one steer.
+
+Clocks, gating and scan
+-----------------------
+
+``clk`` enters at the middle of the south edge. Three root clock gates sit beside the
+root buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - drives
+     - enable
+   * - ``u_cg_lane``
+     - ``clk_lane``
+     - lanes, crossbar, input banks' port B, coefficient banks
+     - run, coefficient access, execute pipeline busy
+   * - ``u_cg_exec``
+     - ``clk_exec``
+     - execute sequencer and its descriptors
+     - run, descriptor write, coefficient access, execute pipeline busy
+   * - ``u_cg_access``
+     - ``clk_access``
+     - access sequencer and its descriptors, arbiter, AXI manager, write-back, input
+       banks' port A, result banks
+     - run, descriptor write, access side busy
+
+Each enable is an OR of registers, so the enable path is one gate deep. Control, status,
+counters, token queues and the core half of the handshake stay on the ungated clock.
+Synthesis adds leaf gates for registers with enables. Every gate is the library's gate
+with a test enable, driven by ``test_mode``.
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops at balanced lengths,
+chain 7 the ``hclk`` flops, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage. In ``test_mode`` the reset synchronizer is bypassed so that
+``rst_n`` comes from its port.
+
+Clock domain crossings
+----------------------
+
+All crossings are between the AHB interface and the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - ``hs_req``
+     - ``hclk`` to ``clk``
+     - two-flop synchronizer
+   * - ``hs_addr``, ``hs_write``, ``hs_wdata``
+     - ``hclk`` to ``clk``
+     - held stable while ``hs_req`` is high, sampled after the synchronized request
+   * - ``hs_ack``
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+   * - ``hs_rdata``, ``hs_err``
+     - ``clk`` to ``hclk``
+     - held stable while ``hs_ack`` is high, sampled after the synchronized acknowledge
+   * - ``core_ready``, ``irq_level``
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer, levels
+   * - ``hresetn``
+     - ``hclk`` to ``clk``
+     - two-flop synchronizer of the fabric's reset state
+
+The register handshake is four-phase: the fabric raises the request with address and
+data held, the core acknowledges once the access is done, the fabric drops the request
+and the core drops the acknowledge. The idle state of every level is its reset state in
+both domains. Crossing paths are bounded at 7.0 ns by set_max_delay.
+
+Resets
+------
+
+Each domain has its own reset. ``rst_n`` is released into the core through a reset
+synchronizer. ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite systems do,
+so the ``hclk`` flops take it directly (timed for recovery and removal) and only its copy
+into the core is synchronized. A transfer in the first ``hclk`` cycle after ``hresetn``
+rises is therefore accepted.
+
+The core ignores a request level until it has seen it low after either reset, so neither
+reset alone can replay or invent a register write. A transfer that waits on the core
+when the core enters reset ends with ERROR, because the synchronized core-ready level
+falls. A transfer that has reached the core when the fabric enters reset completes in the
+core, and its acknowledge is dropped.
+
+Floorplan
+---------
+
+The outline follows from 46% starting utilization, counted as the standard-cell area of
+the synthesized netlist with scan flops in, plus macro area, over core area, at a width
+to height ratio of about 1.4. The macro area is 12 x 702.83 x 136.97 um plus
+2 x 784.48 x 118.78 um, 1.342 mm2.
+
+.. code-block:: text
+
+    north
+    +-------------+---------------------------+-------------+
+    | IB0         |                           | IB4         |
+    |  channel    |   lane array              |  channel    |
+    | IB1         |   (lanes 0-7 west,        | IB5         |
+    | IB2         |    8-15 east),            | IB6         |
+    |  channel    |   crossbar and window     |  channel    |
+    | IB3         |   halves between them     | IB7         |
+    | CB0         |                           | CB1         |
+    |  channel    |   execute sequencer,      |  channel    |
+    | RB0         |   write-back, tokens,     | RB2         |
+    | RB1         |   access sequencer        | RB3         |
+    +-------------+---------------------------+-------------+
+    | AHB i/f     |  AXI manager, arbiter, read and write data |
+    +-------------------------------------------------------+
+    west: s_ahb_*, irq, hclk, hresetn   south: m_axi_*, clk, rst_n   east: scan and test
+
+- Two macro columns against the west and east edges, seven macros each, and a logic spine
+  between them. The macros' pins are on their lower edge (R0), so macros face each other
+  in pairs across horizontal channels, one of each pair mirrored (MX). The west column is
+  also mirrored east to west (MY) so its pins lie at the spine end.
+- The input banks sit highest, four a side, beside the lane array, because the crossbar
+  is the widest flow: 256 bits from the banks to 16 lanes. The coefficient banks sit next
+  to the lanes they feed, and the result banks lowest, next to the AXI write path.
+- Channels are 100 to 120 um. Pin edges get a halo of 10 um and other edges the full
+  halo, so each channel keeps rows for the DOUT registers, the address registers and the
+  tie cells at the pins. Soft blockages keep other logic out of the channels.
+- Two ECO regions, sized from the ECOs: at least 3,100 um2 free by the arbiter and
+  1,600 um2 free by the lane root gate's enable logic, kept by partial placement
+  blockages. Clock leaves in both regions take at most six sinks.
+
+Power grid
+----------
+
+Supply nets are VDD and VSS. Metal1 follows the rows. TopMetal1 straps run north to
+south and TopMetal2 straps east to west over the whole block, and the TopMetal2 straps
+are the block's supply pins. Metal5 straps run east to west across each SRAM to pick up
+its Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Signals stay on Metal1 to Metal5. The
+static IR drop limit is 3% of the supply on each net, all of it at this level.
+
+Budgets
+-------
+
+Core stage. Of the 7.299 ns period, the slow corner takes about 0.45 ns of flop
+clock-to-output, 0.15 ns of setup, 0.22 ns of uncertainty, 0.35 ns of 5% OCV on a
+7 ns path and 0.2 ns of scan mux, which leaves about 5.6 ns for logic and wire.
+
+SRAM read stage. 5.25 to 5.50 ns of access time, about 5.7 ns with the late derate,
+leaves about 0.7 ns for the wire to the DOUT register after uncertainty and setup.
+
+AXI4 ports. 3.3 ns outside in each direction leaves about 3.5 ns inside, so every
+``m_axi_*`` input goes into a register and every output comes from one, placed within a
+few hundred microns of its pin.
+
+AHB-Lite and ``irq``. 8.0 ns outside on a 20 ns clock, with 0.6 ns of uncertainty.
+
+Scan ports. 10 ns outside in ``shift`` on a 40 ns clock.
+
+Idle power. Enabled with no stream in flight, the three root gates are closed, and what
+still runs is the clock root up to the gates and the ungated flops of ``ssq_regs``, the
+token queues and ``ssq_ahb_if``, which stay under 400.
+
+Throughput. On the 256 x 64 stripe with a 5x5 filter, a tile of 4 output rows of 256
+pixels takes 16 groups x 4 rows x 25 bundles = 1,600 bundles, and the stripe takes 15
+tiles. The fetch of the next tile (4 KB, 256 beats) and the drain of the last (2 KB, 128
+beats) overlap the 1,600 cycles, so issue is lost only between tiles. The bench prints
+``FIGURE issue_pct``, which must be at least 90.
