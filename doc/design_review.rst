@@ -112,7 +112,7 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
      - low
      - saturate at each add, the same rule in the model and the specification, a 25-bit
        round add
-     - bench ``test=limits``: 17 taps of +127 then 8 of -128 at shift 11 give 2,049; a
+     - bench ``test=limits``: 17 taps of +127 on pixel 4,095 then 8 of -128 at shift 11 give 2,048 (the finding says 2,049, which takes the clamp at 2^23 rather than 8,388,607); a
        saturated accumulator at shifts 1 and 15
    * - DR-16
      - Coefficient banks drawn away from the lanes; descriptor tables behind leaf gates only

@@ -134,7 +134,11 @@ and cache, protection, lock, QoS and region are the interconnect's defaults.
 
 No burst crosses a 4 KB boundary, because bursts are aligned to their own size.
 ``m_axi_rlast`` is not checked; the manager counts four beats a burst. At most four read
-bursts and four write bursts are outstanding. Every ``m_axi_*`` output comes from a
+bursts issued since the last steer, and eight in all, are outstanding, because the
+bursts abandoned by a steer keep their place until their beats arrive. At most four write
+bursts are outstanding. The manager issues at most one read burst every two cycles, one
+write burst every three cycles and one write beat every two cycles, which is several times
+what a 5x5 filter needs. Every ``m_axi_*`` output comes from a
 register, and every valid and ready output is low while the core is in reset.
 
 AHB-Lite subordinate (``hclk``)
@@ -198,16 +202,20 @@ protection are not decoded. A transfer to HSTATUS is answered with no wait state
 An ERROR response is given, and a write has no effect, for:
 
 - a size other than 32 bits, or an address that is not word aligned;
-- an address that is not in the register map below;
+- an address that is not in the register map below, unlisted descriptor words included;
 - any core register or coefficient while the core is in reset, or before its release
   has crossed to ``hclk`` (HSTATUS.CORE_READY is 0);
 - a write to CTRL, START or a descriptor while STATUS.BUSY is 1;
 - a transfer that was waiting on the core when the core entered reset.
 
+A write to a read-only register (ID, STATUS bit 0, the counters, HSTATUS) gets OKAY and
+has no effect. STATUS W1C writes are allowed while BUSY.
+
 Register map
 ------------
 
-Registers are 32 bits wide. Fields not listed read 0 and ignore writes. Counts are
+Registers are 32 bits wide. Fields not listed, and address bits that a field ignores,
+read 0 and ignore writes. Counts are
 stored as the number of iterations minus one.
 
 .. list-table::
@@ -232,7 +240,8 @@ stored as the number of iterations minus one.
    * - 0x000C
      - STATUS
      - RO, W1C
-     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 AXI_ERR (W1C)
+     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 AXI_ERR (W1C, set by every errored beat or
+       response, those of dropped reads included)
    * - 0x0010
      - CYCLES
      - RO
@@ -267,7 +276,11 @@ stored as the number of iterations minus one.
      - coefficient vector v (0 to 255), word k (0 to 3): lane 4k+j's signed coefficient in bits 8j+7:8j
 
 START sets STATUS.BUSY, clears CYCLES, BUNDLES, STEERS and RECOVERY, and starts both
-sides at their first descriptors. When the stream ends, BUSY falls and DONE is set in the
+sides at their first descriptors. It leaves DONE and AXI_ERR as they are; where a set and a
+W1C clear meet in one cycle, the set wins. CYCLES counts the cycles with BUSY set. RECOVERY
+counts from 0 in the cycle a steer is posted, restarts with each steer, stops at the
+re-issued read or the end of the stream, and reads the running count in between. The
+counters are 32 bits and wrap. When the stream ends, BUSY falls and DONE is set in the
 same cycle. ``irq`` is high while (DONE and IRQ_DONE_EN) or (AXI_ERR and IRQ_ERR_EN) holds
 in the core, two or three ``hclk`` cycles late.
 
@@ -357,20 +370,22 @@ Fetch and drain
 ~~~~~~~~~~~~~~~
 
 The access side owns both input slots at the start. For each tile it takes a free input
-slot (slot 0 first, then alternating), issues the fetch bursts of one tile, and passes the
+slot (slot 0 first, then alternating, and slot 0 again after every steer), issues the fetch bursts of one tile, and passes the
 slot to the execute side once the last beat is written. A tile is one pass of levels 0 and
 1 of the fetch loop: (COUNT0 + 1) x (COUNT1 + 1) bursts of 64 bytes, at most 64. Burst j of
 a tile fills row words 2j and 2j+1 of the slot, so the tile's bytes land in the slot in the
 order they were read. Levels 2 and 3 step from tile to tile. When every level has run, the
 access side goes on to descriptor NEXT, unless LAST is set, in which case it fetches no
-more.
+more until a steer restarts it.
 
 Result slots are drained in the same way. For each result tile that the execute side
 passes back, the access side issues (DRAIN_COUNT0 + 1) x (DRAIN_COUNT1 + 1) write bursts
 of 32 bytes at the drain loop's addresses, burst j taking result words 2j and 2j+1, and
-returns the slot to the execute side once its data has been read out. A result tile is
-at most 64 bursts. The drain loop goes on to descriptor NEXT in the same way as the
-fetch loop, on its own.
+returns the slot to the execute side once its data has been read out of the result banks,
+which may be before its last beats are sent. A result tile is at most 64 bursts. The drain
+loop goes on to descriptor NEXT in the same way as the fetch loop, on its own. A result
+tile that arrives after the drain loop has finished a LAST descriptor, in the same epoch,
+is returned unwritten; descriptors that agree never cause this.
 
 Execute
 ~~~~~~~
@@ -379,15 +394,18 @@ The execute side owns both result slots at the start. A descriptor runs TILES + 
 For each tile it waits for a filled input slot and a free result slot, runs all four
 loop levels, one bundle per cycle, and then returns the input slot and passes the result
 slot to the access side once the last result is in the result bank. It then goes on to the
-next tile, to descriptor NEXT, or stops after the last tile of a LAST descriptor.
+next tile, to descriptor NEXT, or stops after the last tile of a LAST descriptor. The
+input slot is returned and the result tile passed on together, once every bundle of the
+tile has been written back, and the next tile starts two cycles later. Result slots are
+used in turn, slot 0 first. SHIFT and BROADCAST are taken at the start of each tile.
 
 Each bundle has an operand pointer P (IN_BASE plus the steps, modulo 2,048), a
 coefficient vector C and a result word R. Levels 0 and 1 are the accumulation levels:
 the bundle where both are at 0 loads the accumulator, and the bundle where both are at
 their last value closes the group and writes it back.
 
-- At level-0 index 0 the window base is W = P rounded down to even, and the bundle reads
-  the 16 pixels from W into window half 0. At level-0 index 1 it reads the 16 pixels from
+- At every bundle with level-0 index 0 the window base is W = P rounded down to even, and
+  the bundle reads the 16 pixels from W into window half 0. At level-0 index 1 it reads the 16 pixels from
   W + 16 into half 1. Other bundles read nothing, so the window holds pixels W to W + 31.
 - Lane i (0 to ``LANES`` - 1) takes the window pixel at offset x = P - W + i, or x = P - W
   with BROADCAST set. x must stay below 32, and below 16 while level-0 index is 0,
@@ -414,20 +432,27 @@ Branch and in-place steers
 With BR_COND not 0, each time level BR_LEVEL ends (its index and all below it at their
 last values), the execute side waits until every bundle issued has been written back and
 then tests a flag: BR_COND 1 tests whether any lane's SAT flag is set, BR_COND 2 whether
-lane 0's accumulator is negative. SAT flags are then cleared. If the flag is set, the branch
+lane 0's accumulator is negative; BR_COND 3 is never taken. SAT flags are then cleared,
+whether the branch is taken or not, and they are also cleared by START. The end of the
+tile is the end of every level, so it is a branch point too; a branch taken there posts
+no tokens for the tile. If the flag is set, the branch
 is taken: the rest of the descriptor is abandoned, the execute side posts a steer that
 names access descriptor STEER_ACC, and continues at execute descriptor BR_EXE with its
 first tile. The result slot in use is kept, and its partial results are overwritten.
 
 A descriptor with IN_PLACE set posts a steer that names STEER_ACC before its first tile,
-after the previous tile's results are in the result bank.
+after the previous tile's results are in the result bank. It does so each time it is
+entered: at START, through NEXT or through a branch. A branch into an IN_PLACE
+descriptor therefore posts two steers, the branch's first.
 
 With every steer the execute side gives back every input slot that it holds or that
 waits for it in its queue, and flips its epoch. The access side then stops fetching,
-drops the data of reads already issued, takes back both input slots, ignores tokens of
-the old epoch, and restarts its fetch loop at the named descriptor. After a branch the
-restart follows at once. After an in-place steer it waits until every result tile posted
-before the steer has been written and its write responses have returned.
+drops the data of reads already issued, takes back both input slots (a fill that ends in
+the cycle the steer is taken is not passed on), ignores tokens of the old epoch, and
+restarts its fetch loop at the named descriptor. After a branch the restart follows at
+once. After an in-place steer it waits until the out_ready queue and both arbiter queues
+are empty, no result tile is being drained, no write burst is in progress and no write
+response is outstanding.
 Result tiles posted before a branch are drained at the old descriptor's drain
 addresses; the drain loop moves to the named descriptor with the first result tile of
 the new epoch.
@@ -457,7 +482,8 @@ Where requests meet
    * - AHB reads of any register while BUSY
      - allowed; counters read as they count
    * - read and write to one address over AXI4
-     - the read is issued first when both wait (read first); AXI4 orders nothing between
+     - the read is issued first when both wait (read first), and a waiting read holds back
+       every write; AXI4 orders nothing between
        the channels, so a fetch that overlaps a pending drain is only safe behind an
        in-place steer
    * - steer and tokens in flight
@@ -472,16 +498,20 @@ Resets
 Each domain has its own reset, and ``hresetn`` must be held low for at least two
 ``hclk`` cycles.
 
-- Core in reset, fabric running: core transfers get ERROR until HSTATUS.CORE_READY is 1,
-  which it becomes a few ``hclk`` cycles after ``rst_n`` rises. A transfer waiting on the
-  core when ``rst_n`` falls ends with ERROR. Every AXI valid and ready is low, ``irq``
+- Core in reset, fabric running: core transfers get ERROR until HSTATUS.CORE_READY is 1.
+  It becomes 1 a few ``hclk`` cycles after ``rst_n`` rises, once the core has seen the
+  fabric's request low. A transfer waiting on the core when ``rst_n`` falls ends with
+  ERROR. If the core had already acknowledged it, the access was made once: a
+  coefficient write can then have landed although the response is ERROR. Every AXI valid and ready is low, ``irq``
   falls, and all core registers, descriptors and counters return to reset values.
   Coefficients are kept (they are in SRAM).
 - Fabric in reset, core running: ``s_ahb_hreadyout`` is high, ``s_ahb_hresp`` low and
   ``irq`` low. A transfer that has reached the core completes there and its response is
   dropped. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.
-- A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted.
+- A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
+  cycles for the synchronizers to hold true samples, and HSTATUS reads 0 in those two
+  cycles.
 - An AXI4 transfer may start in the second core cycle after the core's release.
 
 Reset values are 0 for every register except ID.
