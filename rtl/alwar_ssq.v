@@ -1,6 +1,6 @@
 // Alwar-SSQ, a decoupled access-execute stream engine with a pixel SIMD lane array.
 module alwar_ssq #(
-  parameter LANES = 16
+  parameter LANES = 13
 ) (
   // CLOCKS AND RESETS
   input  wire         clk,

@@ -1,0 +1,83 @@
+# DESIGN AND VIEWS
+set design_top alwar_ssq
+set build_dir build/alwar_ssq
+set thread_count 8
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
+set netlist $build_dir/synth.v
+set flow_sdc constraints/alwar_ssq_flow.sdc
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_lefs [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lef $cell.lef }]
+set slow_libs [concat \
+  [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lib ${cell}_slow_1p08V_125C.lib }]]
+set rc_script $platform_dir/setRC.tcl
+
+# Bus keeper, gate without test enable and latches stay out of every step.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr*}
+
+# FLOORPLAN
+set site CoreSite
+set core_utilization 0.46
+set core_aspect 1.4                    ;# width over height
+set core_margin {7.56 7.56 4.8 4.8}    ;# bottom top left right
+set channel_height 110.0               ;# between facing pin edges
+set pin_edge_halo 10.0
+set full_halo 40.0
+set back_to_back_gap 7.56              ;# between macro edges without pins
+set channel_pin_rows 4                 ;# rows left open beside each pin edge
+
+# Column order from north to south; a bank with its pins up faces the bank above across a channel.
+set west_column {u_ib0 u_ib1 u_ib2 u_ib3 u_cb0 u_rb0 u_rb1}
+set east_column {u_ib4 u_ib5 u_ib6 u_ib7 u_cb1 u_rb2 u_rb3}
+set pins_up {u_ib1 u_ib3 u_rb0 u_ib5 u_ib7 u_rb2}
+
+# Tracks on the cells' grid on the signal layers
+set track_pitch {0.48 0.42}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set routing_layers Metal1-Metal5
+
+# PINS
+set south_read_pins {m_axi_ar* m_axi_r*}
+set south_write_pins {m_axi_aw* m_axi_w* m_axi_b*}
+set south_clock_pins {clk rst_n}
+set west_pins {s_ahb_* irq hclk hresetn}
+set east_pins {scan_en test_mode scan_in* scan_out*}
+set axi_span 640.0                     ;# each AXI group, either side of clk
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# ROOT CLOCK GATES AND ECO ROOM
+set root_gates {u_cg_access u_cg_lane u_cg_exec}
+set root_gate_height 113.4             ;# above the core's south edge
+set root_gate_spacing 19.2
+set eco_density 40                     ;# percent allowed under a partial blockage
+set eco_arbiter {width 80.0 rows 20 free 3100}
+set eco_lane_gate {width 60.0 rows 15 free 1600}
+set arbiter_fence_margin 80.0          ;# around the arbiter's ECO room, but for the south side
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# POWER GRID
+set rail_width 0.44
+set top1_width 3.0
+set top1_pitch 60.0
+set top2_width 3.0
+set top2_pitch 60.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# PLACEMENT
+set place_density 0.45
+set place_timing_driven 1
