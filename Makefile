@@ -75,3 +75,6 @@ picture: $(BUILD)/place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 FORCE:
+
+# PROTOCOL MODELS (outside CI)
+include model/model.mk

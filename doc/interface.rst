@@ -487,8 +487,10 @@ Where requests meet
        the channels, so a fetch that overlaps a pending drain is only safe behind an
        in-place steer
    * - steer and tokens in flight
-     - tokens of the old epoch are dropped by their receiver; the slots they name are
-       already returned by the steer
+     - in_ready and in_free tokens of the old epoch are dropped by their receiver, since
+       the slots they name are returned by the steer, and the access side empties the
+       in_free queue when it takes a steer, so that a token cannot outlive two steers and
+       match the one-bit epoch again; out_ready tokens of the old epoch are still drained
    * - START while BUSY
      - ERROR, no effect
 

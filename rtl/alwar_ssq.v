@@ -263,7 +263,7 @@ module alwar_ssq #(
   ) u_q_in_free (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .flush     (1'b0),
+    .flush     (steer_pop),
     .push      (in_free_push),
     .push_data (in_free_data),
     .pop       (in_free_pop),

@@ -19,7 +19,13 @@ module ssq_reset_sync (
     end
   end
 
-  // Test mode takes the reset from the port so that scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Test mode takes the reset from the port so that scan controls it. The select is one
+  // library mux, so the reset pins never see a glitch built from separate gates.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
