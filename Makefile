@@ -9,6 +9,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
 
 include tools/tools.mk
+include tools/equiv.mk tools/xcheck.mk
 
 .PHONY: all synth synth-modules floorplan scan pdn place check-floorplan check-floorplan-cases picture FORCE
 all: place
