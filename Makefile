@@ -9,9 +9,21 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
 
 include tools/tools.mk
+
+# Views that the routing stages and the GDS merge read
+ROUTE_COMMON := flow/settings.tcl flow/timing_summary.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES)
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 include tools/equiv.mk tools/xcheck.mk
 
-.PHONY: all synth synth-modules floorplan scan pdn place check-floorplan check-floorplan-cases picture FORCE
+.PHONY: all synth synth-modules floorplan scan pdn place stitch cts groute route final gds handoff \
+  congestion-map timing-report check-floorplan check-floorplan-cases picture FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -20,6 +32,12 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+stitch: $(BUILD)/stitch.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # CONTENT STAMPS
 # Each stage depends on a stamp of its inputs' content. The stamp is rewritten only when that
@@ -41,6 +59,21 @@ $(BUILD)/pdn.md5: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/pdn.tcl flow/settings.tcl)
 $(BUILD)/place.md5: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/settings.tcl $(SDC_FILES))
+$(BUILD)/stitch.md5: $(BUILD)/place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/stitch.tcl flow/net_procs.tcl flow/settings.tcl $(SDC_FILES))
+$(BUILD)/cts.md5: $(BUILD)/stitch.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/net_procs.tcl $(ROUTE_COMMON))
+$(BUILD)/groute.md5: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(ROUTE_COMMON))
+$(BUILD)/route.md5: $(BUILD)/groute.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(ROUTE_COMMON))
+$(BUILD)/final.md5: $(BUILD)/route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/finish.tcl $(ROUTE_COMMON))
+$(BUILD)/gds.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/merge_gds.py)
+$(BUILD)/handoff.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/final.spef flow/handoff.tcl flow/timing_model.tcl \
+	  flow/settings.tcl $(SDC_FILES))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -55,6 +88,40 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.md5
 	$(call run_layout,pdn)
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run_layout,place)
+$(BUILD)/stitch.odb: $(BUILD)/stitch.md5
+	$(call run_layout,stitch)
+$(BUILD)/cts.odb: $(BUILD)/cts.md5
+	$(call run_layout,cts)
+$(BUILD)/groute.odb: $(BUILD)/groute.md5
+	$(call run_layout,global_route)
+$(BUILD)/route.odb: $(BUILD)/route.md5
+	$(call run_layout,detail_route)
+$(BUILD)/final.odb: $(BUILD)/final.md5
+	$(call run_layout,finish)
+$(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# GDS
+# The routed DEF is streamed with the kit's layouts of the cells and SRAMs. The SRAM layouts hold
+# empty cells of their own, which are allowed.
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	$(call timed,$(BUILD)/logs/gds.log,$(KLAYOUT) -zz -r flow/merge_gds.py -rd layout_def=$(BUILD)/final.def \
+	  -rd top=$(DESIGN) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd allow_empty='$(SRAM_EMPTY_CELLS)' -rd gds=$@)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session that holds its own corner alone.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef .sdc)
+HANDOFF_MODELS := $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib)
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_VIEWS) $(BUILD)/timing_model.sdc &: $(BUILD)/handoff.md5
+	$(call run_layout,handoff)
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/timing_model.sdc
+	$(call run_layout,timing_model,timing_model_$*,MODEL_CORNER=$*)
 
 # CHECKS AND PICTURES
 check-floorplan: $(BUILD)/place.odb
@@ -75,7 +142,25 @@ picture: $(BUILD)/place.odb
 	env BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
+# Use of the routing cells after the final global route, and the routed layout
+congestion-map: $(BUILD)/reports/congestion.png
+$(BUILD)/reports/congestion.png: $(BUILD)/groute.odb flow/congestion_map.py
+	$(call timed,$(BUILD)/logs/congestion_map.log,$(KLAYOUT) -zz -r flow/congestion_map.py \
+	  -rd layout_def=$(BUILD)/groute.def -rd guides=$(BUILD)/groute.guide -rd lefs="$(MACRO_LEFS)" \
+	  -rd adjustments="$$(cat $(BUILD)/groute.adjustments)" -rd picture=$@)
+	env BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+
+# Setup and hold of each mode at both corners on the final layout
+timing-report: $(BUILD)/final.odb
+	$(call run_layout,mode_timing,mode_timing_func,TIMING_MODE=func)
+	$(call run_layout,mode_timing,mode_timing_shift,TIMING_MODE=shift)
+	@cat $(BUILD)/reports/mode_timing_func.rpt $(BUILD)/reports/mode_timing_shift.rpt
+
 FORCE:
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
+
+# BENCH AT 12 LANES (outside sign-off)
+include tests/lanes12.mk

@@ -206,7 +206,8 @@ An ERROR response is given, and a write has no effect, for:
 - any core register or coefficient while the core is in reset, or before its release
   has crossed to ``hclk`` (HSTATUS.CORE_READY is 0);
 - a write to CTRL, START or a descriptor while STATUS.BUSY is 1;
-- a transfer that was waiting on the core when the core entered reset.
+- a transfer that was waiting on the core when the core entered reset, unless the core
+  had already made the access (see Resets).
 
 A write to a read-only register (ID, STATUS bit 0, the counters, HSTATUS) gets OKAY and
 has no effect. STATUS W1C writes are allowed while BUSY.
@@ -400,7 +401,8 @@ tile has been written back, and the next tile starts two cycles later. Result sl
 used in turn, slot 0 first. SHIFT and BROADCAST are taken at the start of each tile.
 
 Each bundle has an operand pointer P (IN_BASE plus the steps, modulo 2,048), a
-coefficient vector C and a result word R. Levels 0 and 1 are the accumulation levels:
+coefficient vector C and a result word R. All three start from their bases at the start
+of every tile. A window read past pixel 2,047 wraps to pixel 0 of the same slot. Levels 0 and 1 are the accumulation levels:
 the bundle where both are at 0 loads the accumulator, and the bundle where both are at
 their last value closes the group and writes it back.
 
@@ -455,7 +457,10 @@ are empty, no result tile is being drained, no write burst is in progress and no
 response is outstanding.
 Result tiles posted before a branch are drained at the old descriptor's drain
 addresses; the drain loop moves to the named descriptor with the first result tile of
-the new epoch.
+the new epoch. After an in-place steer everything posted before it has drained, so the
+drain loop restarts at the named descriptor together with the fetch loop. Where two
+steers follow each other (a branch into an IN_PLACE descriptor), the descriptor named
+by the later one counts.
 
 From the cycle a steer is posted to the first ``m_axi_arvalid`` of the restarted fetch
 takes at most six core cycles when no write has to drain and ``m_axi_arready`` is high.
@@ -512,8 +517,8 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
   dropped. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
-  cycles for the synchronizers to hold true samples, and HSTATUS reads 0 in those two
-  cycles.
+  cycles for the synchronizers to hold true samples, and only then is CORE_READY tested
+  for the ERROR rule. HSTATUS reads 0 in those two cycles, even with the core running.
 - An AXI4 transfer may start in the second core cycle after the core's release.
 
 Reset values are 0 for every register except ID.

@@ -1,0 +1,22 @@
+`timescale 1ns/1ps
+
+// Bench side of the AHB-Lite port, the resets and the interrupt.
+interface ssq_bench_if (
+  input logic clk,
+  input logic hclk
+);
+  logic        rst_n = 0;
+  logic        hresetn = 0;
+  logic        hsel = 0;
+  logic [15:0] haddr = 0;
+  logic [1:0]  htrans = 0;
+  logic        hwrite = 0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = 0;
+  logic        hold = 0;        // another subordinate stretching its data phase
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic        axi_active;      // any AXI valid or ready of the manager
+endinterface

@@ -1,0 +1,1810 @@
+`timescale 1ns/1ps
+
+package ssq_bench_pkg;
+  import ssq_ref_pkg::*;
+
+  // MEMORY REGIONS
+  localparam bit [31:0] IN_A  = 32'h0010_0000;
+  localparam bit [31:0] IN_B  = 32'h0012_0000;
+  localparam bit [31:0] IN_C  = 32'h0014_0000;
+  localparam bit [31:0] IN_D  = 32'h0016_0000;
+  localparam bit [31:0] OUT_A = 32'h0020_0000;
+  localparam bit [31:0] OUT_B = 32'h0022_0000;
+  localparam bit [31:0] OUT_C = 32'h0024_0000;
+  localparam bit [31:0] OUT_D = 32'h0026_0000;
+
+  typedef struct {
+    bit [15:0] address;
+    bit write;
+    bit [31:0] data;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit sel;
+  } ahb_op_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit error;
+    int waits;
+  } ahb_result_t;
+
+  typedef struct {
+    int cycles;
+    int bundles;
+    int steers;
+    int recovery;
+    real start_ns;
+    real end_ns;
+  } stream_t;
+
+  // TESTS
+  // The bench drives the ports through a virtual interface, so each step below compiles once
+  // however often the tests call it.
+  class ssq_bench;
+    virtual ssq_bench_if bus;
+    ssq_mem_state memory;
+    ssq_ref_model model;
+    ssq_rng rng;
+    string test;
+    int seed;
+    int lanes;
+    bit failed = 0;
+    int ahb_writes = 0;            // core writes since the last core reset, for the parity cases
+
+    function new(virtual ssq_bench_if bus, ssq_mem_state memory, string test, int seed);
+      this.bus = bus;
+      this.memory = memory;
+      this.test = test;
+      this.seed = seed;
+      model = new();
+      rng = new(seed);
+      memory.rng = new(seed + 1000);
+    endfunction
+
+    function void fail(string reason);
+      if (!failed) $display("BENCH FAIL %s (at %0d ns)", reason, $time);
+      failed = 1;
+      $finish;
+    endfunction
+
+    // AHB-LITE MANAGER
+    function ahb_op_t op(bit [15:0] address, bit write, bit [31:0] data = 0,
+                         bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10, bit sel = 1);
+      ahb_op_t o;
+      o.address = address;
+      o.write = write;
+      o.data = data;
+      o.size = size;
+      o.trans = trans;
+      o.sel = sel;
+      return o;
+    endfunction
+
+    // Runs transfers back to back: each address phase overlaps the data phase before it. Inputs
+    // change just after an edge, so no simulator can see them at the edge itself.
+    task ahb_run(input ahb_op_t ops [$], output ahb_result_t results [$]);
+      int current;
+      ahb_result_t r;
+      bit seen_error_first;
+      bit seen_reset;
+      bit last_ready;
+      bit last_resp;
+      results = {};
+      current = -1;
+      #0.1;
+      for (int k = 0; k <= ops.size(); k++) begin
+        if (k < ops.size()) begin
+          bus.hsel = ops[k].sel;
+          bus.haddr = ops[k].address;
+          bus.htrans = ops[k].trans;
+          bus.hwrite = ops[k].write;
+          bus.hsize = ops[k].size;
+        end else begin
+          bus.hsel = 0;
+          bus.htrans = 2'b00;
+          bus.hwrite = 0;
+        end
+        if (current >= 0) bus.hwdata = ops[current].write ? ops[current].data : 32'h5A5A_A5A5;
+
+        r.waits = 0;
+        r.error = 0;
+        r.data = 0;
+        seen_error_first = 0;
+        seen_reset = 0;
+        last_ready = 1;
+        last_resp = 0;
+        forever begin
+          @(posedge bus.hclk);
+          if (!bus.hresetn) seen_reset = 1;
+          if ((bus.hreadyout & ~bus.hold) === 1'b1) break;
+          if (current < 0 && !bus.hold) fail("hreadyout low with no transfer in its data phase");
+          if (current >= 0) begin
+            r.waits++;
+            if (bus.hresp === 1'b1) seen_error_first = 1;
+            else if (seen_error_first) fail("hresp fell before the second cycle of an ERROR response");
+          end
+          last_ready = 0;
+          last_resp = bus.hresp;
+          if (r.waits > 2000) fail($sformatf("AHB transfer to %04h never completes", ops[current].address));
+        end
+        if (current >= 0) begin
+          r.data = bus.hrdata;
+          r.error = bus.hresp;
+          if (!seen_reset) begin
+            if ($isunknown(bus.hresp)) fail("unknown hresp");
+            if (r.error && !(last_ready == 0 && last_resp == 1))
+              fail($sformatf("ERROR to %04h not given as a two-cycle response", ops[current].address));
+            if (!r.error && seen_error_first) fail("OKAY after hresp was raised");
+          end
+          results.push_back(r);
+        end
+        if (k < ops.size()) current = k;
+        #1.0;
+      end
+    endtask
+
+    task ahb_single(input ahb_op_t o, output ahb_result_t r);
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
+      ops.push_back(o);
+      ahb_run(ops, results);
+      r = results[0];
+    endtask
+
+    task reg_write(input bit [15:0] address, input bit [31:0] data);
+      ahb_result_t r;
+      ahb_single(op(address, 1, data), r);
+      if (r.error) fail($sformatf("write %04h = %08h got ERROR", address, data));
+      if (r.waits > 40) fail($sformatf("write %04h took %0d wait states", address, r.waits));
+      model.write_register(address, data);
+      ahb_writes++;
+    endtask
+
+    task reg_read(input bit [15:0] address, output bit [31:0] data);
+      ahb_result_t r;
+      ahb_single(op(address, 0), r);
+      if (r.error) fail($sformatf("read %04h got ERROR", address));
+      if (r.waits > 40) fail($sformatf("read %04h took %0d wait states", address, r.waits));
+      if ($isunknown(bus.hrdata)) fail($sformatf("read %04h returned unknown bits", address));
+      data = r.data;
+    endtask
+
+    task reg_expect(input bit [15:0] address, input bit [31:0] expected,
+                    input bit [31:0] care = 32'hFFFF_FFFF);
+      bit [31:0] data;
+      reg_read(address, data);
+      if ((data & care) != (expected & care))
+        fail($sformatf("read %04h = %08h, expected %08h (mask %08h)", address, data, expected, care));
+    endtask
+
+    task expect_error(input bit [15:0] address, input bit write, input bit [31:0] data = 0,
+                      input bit [2:0] size = 3'd2);
+      ahb_result_t r;
+      ahb_single(op(address, write, data, size), r);
+      if (!r.error) fail($sformatf("%s %04h size %0d got OKAY, expected ERROR", write ? "write" : "read", address, size));
+    endtask
+
+    // Expected read-back of every read-write register that the model shadows
+    task check_registers(input bit all_descriptors);
+      reg_expect(REG_CTRL, model.ctrl);
+      for (int n = 0; n < 4; n++) begin
+        if (!all_descriptors && n != 0 && n != 3) continue;
+        for (int w = 0; w < ACC_WORDS; w++)
+          reg_expect(acc_address(n, w), model.acc_reg[n][w], ~acc_open_bits(w));
+        for (int w = 0; w < EXE_WORDS; w++)
+          reg_expect(exe_address(n, w), model.exe_reg[n][w]);
+      end
+    endtask
+
+    task wait_core_ready(input int limit);
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
+      int polls;
+      polls = 0;
+      forever begin
+        ops = {op(REG_HSTATUS, 0)};
+        ahb_run(ops, results);
+        if (results[0].error || results[0].waits != 0) fail("HSTATUS not answered OKAY without wait states");
+        if (results[0].data[0]) break;
+        polls++;
+        if (polls > limit) fail("HSTATUS.CORE_READY never rises");
+      end
+      memory.core_ready = 1;
+    endtask
+
+    // BRING-UP
+    task bring_up();
+      bit [31:0] id;
+      bus.rst_n = 0;
+      bus.hresetn = 0;
+      repeat (4) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
+      #3.7;
+      bus.rst_n = 1;
+      wait_core_ready(40);
+      reg_read(REG_ID, id);
+      if (id[31:16] != 16'h5351 || id[15:8] != 8'h01 || id[7:0] < 12 || id[7:0] > 16)
+        fail($sformatf("ID reads %08h", id));
+      lanes = id[7:0];
+      model.lanes = lanes;
+      model.reset_registers();
+      ahb_writes = 0;
+      $display("bench: LANES %0d, test %s, seed %0d", lanes, test, seed);
+    endtask
+
+    // PROGRAMMING
+    function void check_steps(acc_spec_t s, string what);
+      int step;
+      for (int l = 0; l < 4; l++) begin
+        step = incremental(s.fetch_count, s.fetch_stride, l);
+        if (step < -32768 || step > 32767) fail($sformatf("%s: fetch step %0d does not fit", what, l));
+        step = incremental(s.drain_count, s.drain_stride, l);
+        if (step < -32768 || step > 32767) fail($sformatf("%s: drain step %0d does not fit", what, l));
+      end
+    endfunction
+
+    task write_acc(input int n, input acc_spec_t s);
+      bit [31:0] words [ACC_WORDS];
+      check_steps(s, $sformatf("access descriptor %0d", n));
+      acc_words(s, words);
+      for (int w = 0; w < ACC_WORDS; w++)
+        if ((words[w] & acc_mask(w)) != model.acc_reg[n][w]) reg_write(acc_address(n, w), words[w]);
+    endtask
+
+    task write_exe(input int n, input exe_spec_t s);
+      bit [31:0] words [EXE_WORDS];
+      exe_words(s, words);
+      for (int w = 0; w < EXE_WORDS; w++)
+        if ((words[w] & exe_mask(w)) != model.exe_reg[n][w]) reg_write(exe_address(n, w), words[w]);
+    endtask
+
+    task write_vector(input int vector, input bit [7:0] c [16]);
+      bit [31:0] word;
+      for (int k = 0; k < 4; k++) begin
+        word = {c[4*k + 3], c[4*k + 2], c[4*k + 1], c[4*k]};
+        if (!model.coef_known[vector][k] || model.read_register(coef_address(vector, k)) != word)
+          reg_write(coef_address(vector, k), word);
+      end
+    endtask
+
+    function bit [31:0] ctrl_word(int acc_first, int exe_first, bit irq_done, bit irq_error);
+      return {22'b0, irq_error, irq_done, 2'b0, 2'(exe_first), 2'b0, 2'(acc_first)};
+    endfunction
+
+    function void poke_pixel(bit [31:0] byte_address, int value);
+      logic [127:0] data;
+      int unsigned beat;
+      beat = byte_address >> 4;
+      data = memory.peek(beat);
+      data[16 * byte_address[3:1] +: 16] = 16'(value);
+      memory.poke(beat, data);
+    endfunction
+
+    function void fill_pixels(bit [31:0] byte_address, int count, int low, int high);
+      for (int i = 0; i < count; i++) poke_pixel(byte_address + 2 * i, rng.range(low, high));
+    endfunction
+
+    function void set_memory(int ar_pct, int aw_pct, int w_pct, int r_pct, int b_pct,
+                             int read_min, int read_max, int write_min, int write_max,
+                                       bit reads_first);
+      memory.ar_ready_pct = ar_pct;
+      memory.aw_ready_pct = aw_pct;
+      memory.w_ready_pct = w_pct;
+      memory.r_valid_pct = r_pct;
+      memory.b_valid_pct = b_pct;
+      memory.read_latency_min = read_min;
+      memory.read_latency_max = read_max;
+      memory.write_latency_min = write_min;
+      memory.write_latency_max = write_max;
+      memory.reads_first = reads_first;
+      memory.rresp_error_burst = -1;
+      memory.rid_error_burst = -1;
+      memory.bresp_error_burst = -1;
+      memory.bid_error_burst = -1;
+      memory.hold_burst = -1;
+    endfunction
+
+    // STREAM
+    // Runs the model on the current registers and memory. The bench gives up on a case that the
+    // model finds outside the descriptor rules, because its outcome is not defined.
+    function void predict(string name);
+      model.image = memory.store;
+      model.unknown.delete();
+      model.run();
+      if (model.errors.size() > 0) fail({name, ": case breaks a rule: ", model.errors[0]});
+    endfunction
+
+    task start_stream(input string name, input int acc_first, input int exe_first,
+                      input bit irq_done, input bit irq_error, output stream_t s);
+      bit [31:0] control;
+      control = ctrl_word(acc_first, exe_first, irq_done, irq_error);
+      if (model.ctrl != control) reg_write(REG_CTRL, control);
+      predict(name);
+      memory.clear_logs();
+      s.start_ns = $realtime;
+      reg_write(REG_START, 32'h1);
+    endtask
+
+    task wait_stream(input string name, input bit use_irq, inout stream_t s);
+      bit [31:0] status;
+      longint limit;
+      longint polls;
+      limit = 20000 + 4 * longint'(model.bundles) + 40 * longint'(model.fetch_log.size() + model.drain_log.size());
+      polls = 0;
+      if (use_irq) begin
+        while (bus.irq !== 1'b1) begin
+          @(posedge bus.hclk);
+          polls++;
+          if (polls > limit) fail({name, ": irq never rises"});
+        end
+      end else begin
+        forever begin
+          reg_read(REG_STATUS, status);
+          if (!status[0]) break;
+          polls += 10;
+          if (polls > limit) fail({name, ": BUSY never falls"});
+        end
+      end
+      s.end_ns = $realtime;
+    endtask
+
+    task finish_stream(input string name, input bit axi_error, input bit check_fetch, inout stream_t s);
+      bit [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[2:0] != {axi_error, 2'b10})
+        fail($sformatf("%s: STATUS %08h after the stream, expected DONE and AXI_ERR %0d", name, status, axi_error));
+      reg_read(REG_CYCLES, status);
+      s.cycles = status;
+      reg_read(REG_BUNDLES, status);
+      s.bundles = status;
+      reg_read(REG_STEERS, status);
+      s.steers = status;
+      reg_read(REG_RECOVERY, status);
+      s.recovery = status;
+      if (s.bundles != model.bundles) fail($sformatf("%s: BUNDLES %0d, model %0d", name, s.bundles, model.bundles));
+      if (s.steers != model.steers) fail($sformatf("%s: STEERS %0d, model %0d", name, s.steers, model.steers));
+      if (s.cycles < s.bundles) fail($sformatf("%s: CYCLES %0d below BUNDLES %0d", name, s.cycles, s.bundles));
+      if (model.steers == 0 && s.recovery != 0) fail($sformatf("%s: RECOVERY %0d with no steer", name, s.recovery));
+      check_writes(name);
+      check_image(name);
+      check_restarts(name);
+      if (check_fetch && model.steers == 0) check_fetches(name);
+      $display("bench: %s: %0d bundles in %0d cycles (%0.1f%%), %0d steers, recovery %0d, %0d reads, %0d writes",
+               name, s.bundles, s.cycles, 100.0 * s.bundles / s.cycles, s.steers, s.recovery,
+               memory.read_bursts, memory.write_bursts);
+    endtask
+
+    task clear_done(input bit irq_expected);
+      int edges;
+      reg_write(REG_STATUS, 32'h6);
+      reg_expect(REG_STATUS, 32'h0, 32'h7);
+      edges = 0;
+      while (bus.irq !== 1'b0) begin
+        @(posedge bus.hclk);
+        edges++;
+        if (edges > 8) fail("irq stays high after DONE and AXI_ERR are cleared");
+      end
+      if (!irq_expected && edges != 0) fail("irq was high without a cause");
+    endtask
+
+    task run_stream(input string name, input int acc_first, input int exe_first, output stream_t s);
+      start_stream(name, acc_first, exe_first, 1, 0, s);
+      wait_stream(name, 1, s);
+      finish_stream(name, 0, 1, s);
+      clear_done(1);
+    endtask
+
+    // CHECKS AGAINST THE MODEL
+    function void judge(string name, string what, int differences);
+      if (differences == 0) return;
+      foreach (model.report[i]) $display("bench: %s: %s", name, model.report[i]);
+      fail($sformatf("%s: %s differ from the model in %0d places", name, what, differences));
+    endfunction
+
+    function void check_writes(string name);
+      judge(name, "write bursts", model.compare_writes(memory.write_log, memory.write_data_log));
+    endfunction
+
+    function void check_image(string name);
+      judge(name, "memory image", model.compare_image(memory.store));
+    endfunction
+
+    // After an in-place steer the restarted fetch must wait for the response of every write
+    // posted before it, and with arready high it follows the last response within six cycles.
+    function void check_restarts(string name);
+      int read;
+      int write;
+      longint gap;
+      foreach (model.steer_fenced[k]) begin
+        if (!model.steer_fenced[k] || model.steer_writes[k] == 0) continue;
+        read = model.steer_reads[k];
+        write = model.steer_writes[k] - 1;
+        if (read >= memory.read_cycles.size() || write >= memory.response_cycles.size()) continue;
+        gap = memory.read_cycles[read] - memory.response_cycles[write];
+        if (gap <= 0)
+          fail($sformatf("%s: restarted read %0d at cycle %0d before the response of write %0d at cycle %0d",
+                         name, read, memory.read_cycles[read], write, memory.response_cycles[write]));
+        if (memory.ar_ready_pct == 100 && gap > 6)
+          fail($sformatf("%s: restarted read %0d cycles after the last write response, limit 6", name, gap));
+        $display("bench: %s: in-place restart %0d cycles after the last write response", name, gap);
+      end
+    endfunction
+
+    function void check_fetches(string name);
+      judge(name, "read bursts", model.compare_fetches(memory.read_log));
+    endfunction
+
+    task expect_quiet(input string name, input real ns);
+      longint start_cycle;
+      start_cycle = memory.last_valid_cycle;
+      #(ns);
+      if (memory.last_valid_cycle != start_cycle) fail({name, ": AXI traffic with no stream started"});
+    endtask
+
+    // COEFFICIENT SETS
+    // 5x5 binomial kernel (sum 256), nudged per lane so that lanes differ
+    function void binomial_vector(int tap, int variant, output bit [7:0] c [16]);
+      int weight [5] = '{1, 4, 6, 4, 1};
+      int value;
+      for (int i = 0; i < 16; i++) begin
+        value = weight[tap / 5] * weight[tap % 5] + ((i + tap + variant) % 5) - 2;
+        c[i] = 8'(value);
+      end
+    endfunction
+
+    task write_binomial_set(input int vector_base, input int variant);
+      bit [7:0] c [16];
+      for (int tap = 0; tap < 25; tap++) begin
+        binomial_vector(tap, variant, c);
+        write_vector(vector_base + tap, c);
+      end
+    endtask
+
+    task write_random_vectors(input int first, input int count, input int low, input int high);
+      bit [7:0] c [16];
+      for (int v = first; v < first + count; v++) begin
+        foreach (c[i]) c[i] = 8'(rng.range(low, high));
+        write_vector(v & 255, c);
+      end
+    endtask
+
+    // WORKLOAD
+    // 5x5 filter over a 256 x 64 stripe of 12-bit pixels, rows 512 bytes apart. At 16 lanes an
+    // input tile is 8 rows (64 bursts of 64 bytes, one whole slot) stepping 4 rows, and a result
+    // tile is 4 rows of 16 groups (64 bursts of 32 bytes), 15 tiles in all:
+    //   FETCH_COUNT 0x000E0707, FETCH_STEP 64, 512 - 7*64 = 64, 2048 - 7*64 - 7*512 = -1984, 0
+    //   DRAIN_COUNT 0x000E030F, DRAIN_STEP 32, 512 - 15*32 = 32, 2048 - 15*32 - 3*512 = 32, 0
+    //   COUNT 0x030F0404 (dx, dy, group, row)
+    //   IN_STEP 1, 256 - 4 = 252, 16 - 4 - 4*256 = -1012, 256 - 4 - 1024 - 15*16 = -1012
+    //   COEF_STEP 1, 5 - 4 = 1, -24, -24; RES_STEP 0, 0, 2, 32 - 15*2 = 2
+    // With fewer lanes a row takes more groups and a result slot holds at most 64 of them, so
+    // a result tile holds 3 rows (17 to 20 groups a row) or 2 (21 or 22), and the input tile
+    // 4 rows more.
+    task setup_workload(input int n, input int vector_base, input bit [31:0] in_address,
+                        input bit [31:0] out_address);
+      acc_spec_t a;
+      exe_spec_t e;
+      int groups;
+      int rows;
+      int tiles;
+      groups = (256 + lanes - 1) / lanes;
+      rows = 4;
+      while (rows * groups > 64 || 60 % rows != 0) rows--;
+      tiles = 60 / rows;
+
+      a = acc_blank();
+      a.fetch_base = in_address;
+      a.fetch_count = '{7, rows + 3, tiles - 1, 0};
+      a.fetch_stride = '{64, 512, rows * 512, 0};
+      a.drain_base = out_address;
+      a.drain_count = '{groups - 1, rows - 1, tiles - 1, 0};
+      a.drain_stride = '{32, groups * 32, rows * groups * 32, 0};
+      write_acc(n, a);
+
+      e = exe_blank();
+      e.count = '{4, 4, groups - 1, rows - 1};
+      e.in_stride = '{1, 256, lanes, 256};
+      e.coef_base = vector_base;
+      e.coef_stride = '{1, 5, 0, 0};
+      e.res_stride = '{0, 0, 2, 2 * groups};
+      e.shift = 8;
+      e.tiles = tiles - 1;
+      write_exe(n, e);
+    endtask
+
+    task test_workload();
+      stream_t s;
+      real pct;
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      setup_workload(0, 32, IN_A, OUT_A);
+      write_binomial_set(32, 0);
+      start_stream("workload", 0, 0, 1, 0, s);
+      wait_stream("workload", 1, s);
+      finish_stream("workload", 0, 1, s);
+      clear_done(1);
+      pct = 100.0 * s.bundles / s.cycles;
+      $display("FIGURE workload_start_ns %0d", longint'(s.start_ns));
+      $display("FIGURE workload_end_ns %0d", longint'(s.end_ns));
+      $display("FIGURE cycles %0d", s.cycles);
+      $display("FIGURE issue_pct %0.2f", pct);
+      if (pct < 90.0) fail($sformatf("workload issue %0.2f%% is below 90%%", pct));
+    endtask
+
+    // IDLE
+    task test_idle();
+      real start_ns;
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      setup_workload(0, 32, IN_A, OUT_A);
+      write_binomial_set(32, 0);
+      reg_write(REG_CTRL, ctrl_word(0, 0, 1, 1));
+      repeat (20) @(posedge bus.hclk);
+      start_ns = $realtime;
+      $display("FIGURE idle_start_ns %0d", longint'(start_ns));
+      expect_quiet("idle", 20000.0);
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      if (bus.irq !== 1'b0) fail("irq high while idle");
+      reg_expect(REG_STATUS, 32'h0);
+      reg_expect(REG_BUNDLES, 32'h0);
+    endtask
+
+    // BRANCH
+    // Branch stream geometry: groups of 16 columns on rows of 128 pixels, 2 rows of 7 groups a tile,
+    // with a 5x5 filter, so a tile reads pixels 0 to 755 of a 1,024-pixel (32-burst) tile.
+    function exe_spec_t branch_geometry(int vector_base, int shift);
+      exe_spec_t e;
+      e = exe_blank();
+      e.count = '{4, 4, 6, 1};
+      e.in_stride = '{1, 128, 16, 128};
+      e.coef_base = vector_base;
+      e.coef_stride = '{1, 5, 0, 0};
+      e.res_stride = '{0, 0, 2, 14};
+      e.shift = shift;
+      return e;
+    endfunction
+
+    function acc_spec_t tile_run(bit [31:0] in_address, int bursts, int tiles, bit [31:0] out_address,
+                                 int drains);
+      acc_spec_t a;
+      a = acc_blank();
+      a.fetch_base = in_address;
+      a.fetch_count = '{bursts - 1, 0, tiles - 1, 0};
+      a.fetch_stride = '{64, 0, bursts * 64, 0};
+      a.drain_base = out_address;
+      a.drain_count = '{drains - 1, 0, tiles - 1, 0};
+      a.drain_stride = '{32, 0, drains * 32, 0};
+      return a;
+    endfunction
+
+    task test_branch();
+      stream_t s;
+      exe_spec_t e;
+      bit [7:0] c [16];
+
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+
+      // Lane 0 sees minus the pixel under tap 0 and nothing else, so its accumulator is negative
+      // exactly where that pixel is not zero. Only group 11 of tile 0 has one.
+      for (int tap = 0; tap < 25; tap++) begin
+        foreach (c[i]) c[i] = 8'(rng.range(0, 20));
+        c[0] = (tap == 0) ? 8'hFF : 8'h00;
+        write_vector(100 + tap, c);
+      end
+      for (int t = 0; t < 4; t++)
+        for (int r = 0; r < 2; r++)
+          for (int g = 0; g < 7; g++)
+            poke_pixel(IN_A + t * 2048 + 2 * (r * 128 + g * 16), (t == 0 && r == 1 && g == 4) ? 777 : 0);
+
+      // descriptor 0 branches to 1, which fetches from IN_B and drains to OUT_B
+      e = branch_geometry(100, 6);
+      e.tiles = 3;
+      e.br_cond = 2;
+      e.br_level = 1;
+      e.br_exe = 1;
+      e.steer_acc = 1;
+      write_exe(0, e);
+      write_acc(0, tile_run(IN_A, 32, 4, OUT_A, 14));
+
+      e = exe_blank();
+      e.count = '{2, 2, 4, 0};
+      e.in_stride = '{1, 128, 16, 0};
+      e.coef_base = 130;
+      e.coef_stride = '{1, 3, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 6;
+      e.tiles = 1;
+      write_exe(1, e);
+      write_acc(1, tile_run(IN_B, 32, 2, OUT_B, 14));
+      write_random_vectors(130, 9, 0, 25);
+
+      // The branch comes about 300 bundles into tile 0, after tile 1 has been fetched, so the
+      // steer finds in_ready full, no write in flight and arready high.
+      start_stream("branch in_ready full", 0, 0, 1, 0, s);
+      wait_stream("branch in_ready full", 1, s);
+      finish_stream("branch in_ready full", 0, 0, s);
+      clear_done(1);
+      if (model.steers != 1 || model.bundles != 12 * 25 + 2 * 45) fail("branch case did not branch where intended");
+      if (s.recovery < 1 || s.recovery > 6) fail($sformatf("RECOVERY %0d, expected 1 to 6", s.recovery));
+      if (memory.read_bursts != 4 * 32)
+        fail($sformatf("branch: %0d read bursts, expected tiles 0 and 1 before the steer and 2 after",
+                       memory.read_bursts));
+      for (int j = 0; j < 64; j++)
+        if (memory.read_log[64 + j] != IN_B + 64 * j) fail($sformatf("branch: restarted read %0d at %08h", j, memory.read_log[64 + j]));
+
+      // Second case: saturation branch at level 2 in tile 2, while tiles 0 and 1 drain, with stalls.
+      set_memory(70, 60, 60, 80, 70, 2, 12, 2, 12, 0);
+      for (int tap = 0; tap < 25; tap++) begin
+        foreach (c[i]) c[i] = 8'(rng.range(0, 12));
+        c[5] = 8'd127;
+        write_vector(160 + tap, c);
+      end
+      fill_pixels(IN_C, 4 * 1024, 0, 1000);
+      for (int dy = 0; dy < 5; dy++)
+        for (int dx = 0; dx < 5; dx++)
+          poke_pixel(IN_C + 2 * 2048 + 2 * (dy * 128 + 3 * 16 + dx + 5), 4095);
+      e = branch_geometry(160, 9);
+      e.tiles = 3;
+      e.br_cond = 1;
+      e.br_level = 2;
+      e.br_exe = 3;
+      e.steer_acc = 3;
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_C, 32, 4, OUT_C, 14));
+
+      e = exe_blank();
+      e.count = '{2, 2, 6, 1};
+      e.in_stride = '{1, 128, 16, 128};
+      e.coef_base = 200;
+      e.coef_stride = '{1, 3, 0, 0};
+      e.res_stride = '{0, 0, 2, 14};
+      e.shift = 6;
+      e.tiles = 1;
+      e.br_cond = 2;
+      e.br_level = 0;
+      write_exe(3, e);
+      write_acc(3, tile_run(IN_D, 32, 2, OUT_D, 16));
+      write_random_vectors(200, 9, 0, 25);
+
+      start_stream("branch on saturation", 2, 2, 1, 0, s);
+      wait_stream("branch on saturation", 1, s);
+      finish_stream("branch on saturation", 0, 0, s);
+      clear_done(1);
+      if (model.steers != 1 || model.bundles != 2 * 350 + 7 * 25 + 2 * 126)
+        fail($sformatf("saturation case did not branch where intended (%0d bundles)", model.bundles));
+    endtask
+
+    // IN-PLACE
+    // 3x3 filter, 16 groups of 16 columns on rows of 256 pixels, 4 rows a tile
+    function exe_spec_t three_by_three(int vector_base, int tiles);
+      exe_spec_t e;
+      e = exe_blank();
+      e.count = '{2, 2, 15, 3};
+      e.in_stride = '{1, 256, 16, 256};
+      e.coef_base = vector_base;
+      e.coef_stride = '{1, 3, 0, 0};
+      e.res_stride = '{0, 0, 2, 32};
+      e.shift = 5;
+      e.tiles = tiles - 1;
+      return e;
+    endfunction
+
+    task test_inplace();
+      stream_t s;
+      exe_spec_t e;
+      acc_spec_t a;
+
+      // Reads overtake earlier writes, and a write lands only with its response 30 cycles later.
+      set_memory(100, 100, 100, 100, 100, 2, 4, 30, 30, 1);
+      write_random_vectors(40, 9, 1, 7);
+      write_random_vectors(50, 3, 8, 16);
+      write_random_vectors(60, 1, 24, 40);
+
+      // Pass 1 filters IN_A into OUT_A. Pass 2 is in place: it reads OUT_A back, three tiles of
+      // 2 KB, with a 1x3 filter and drains to OUT_B.
+      e = three_by_three(40, 3);
+      e.next = 1;
+      e.last = 0;
+      write_exe(0, e);
+      write_acc(0, tile_run(IN_A, 64, 3, OUT_A, 64));
+
+      e = exe_blank();
+      e.count = '{2, 0, 14, 3};
+      e.in_stride = '{1, 0, 16, 256};
+      e.coef_base = 50;
+      e.coef_stride = '{1, 0, 0, 0};
+      e.res_stride = '{0, 0, 2, 30};
+      e.shift = 5;
+      e.tiles = 2;
+      e.in_place = 1;
+      e.steer_acc = 1;
+      write_exe(1, e);
+      a = acc_blank();
+      a.fetch_base = OUT_A;
+      a.fetch_count = '{31, 0, 2, 0};
+      a.fetch_stride = '{64, 0, 2048, 0};
+      a.drain_base = OUT_B;
+      a.drain_count = '{59, 0, 2, 0};
+      a.drain_stride = '{32, 0, 1920, 0};
+      write_acc(1, a);
+
+      run_stream("in-place pass", 0, 0, s);
+      if (model.steers != 1) fail("in-place case without a steer");
+      if (s.recovery <= 30) fail($sformatf("RECOVERY %0d after an in-place steer; the restart must wait for write responses", s.recovery));
+
+      // Second case: pass 1 filters IN_B into OUT_C, then a 1x1 pass rewrites OUT_C where it lies.
+      e = three_by_three(40, 2);
+      e.next = 2;
+      e.last = 0;
+      write_exe(3, e);
+      write_acc(3, tile_run(IN_B, 64, 2, OUT_C, 64));
+      e = exe_blank();
+      e.count = '{0, 0, 15, 3};
+      e.in_stride = '{0, 0, 16, 256};
+      e.coef_base = 60;
+      e.res_stride = '{0, 0, 2, 32};
+      e.shift = 5;
+      e.tiles = 1;
+      e.in_place = 1;
+      e.steer_acc = 2;
+      write_exe(2, e);
+      write_acc(2, tile_run(OUT_C, 32, 2, OUT_C, 64));
+      run_stream("in-place rewrite", 3, 3, s);
+      if (model.steers != 1) fail("in-place rewrite without a steer");
+    endtask
+
+    // AXI ERRORS AND BACK-PRESSURE
+    task test_axi();
+      stream_t s;
+      bit [31:0] status;
+      int edges;
+
+      write_random_vectors(40, 9, 1, 7);
+      write_exe(0, three_by_three(40, 3));
+      write_acc(0, tile_run(IN_A, 64, 3, OUT_A, 64));
+
+      // Read and write errors with only IRQ_ERR_EN: bus.irq rises while the stream runs on.
+      set_memory(60, 50, 50, 70, 60, 1, 25, 1, 25, 0);
+      memory.rresp_error_burst = 5;
+      memory.bresp_error_burst = 3;
+      start_stream("axi errors", 0, 0, 0, 1, s);
+      edges = 0;
+      while (bus.irq !== 1'b1) begin
+        @(posedge bus.hclk);
+        edges++;
+        if (edges > 100000) fail("irq never rises on AXI_ERR");
+      end
+      reg_read(REG_STATUS, status);
+      if (!status[2]) fail($sformatf("irq high but STATUS %08h has no AXI_ERR", status));
+      wait_stream("axi errors", 0, s);
+      finish_stream("axi errors", 1, 1, s);
+      if (bus.irq !== 1'b1) fail("irq low with AXI_ERR and IRQ_ERR_EN");
+      reg_write(REG_STATUS, 32'h4);
+      reg_expect(REG_STATUS, 32'h2, 32'h7);
+      repeat (6) @(posedge bus.hclk);
+      if (bus.irq !== 1'b0) fail("irq high with DONE set but IRQ_DONE_EN clear");
+      reg_write(REG_STATUS, 32'h2);
+
+      // ID errors on both channels, with only IRQ_DONE_EN
+      set_memory(50, 70, 40, 60, 50, 3, 18, 5, 30, 0);
+      memory.rid_error_burst = 7;
+      memory.bid_error_burst = 2;
+      start_stream("axi id errors", 0, 0, 1, 0, s);
+      wait_stream("axi id errors", 1, s);
+      finish_stream("axi id errors", 1, 1, s);
+      clear_done(1);
+
+      // No error: AXI_ERR stays clear under heavy stalls
+      set_memory(30, 30, 30, 40, 30, 1, 40, 1, 40, 0);
+      run_stream("axi stalls", 0, 0, s);
+    endtask
+
+    // AHB-LITE PORT
+    task test_ahb();
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
+      ahb_result_t r;
+      bit [31:0] value;
+      bit [31:0] first;
+      stream_t s;
+      int worst_wait;
+      real pct;
+      bit [7:0] c [16];
+
+      // every read-write field: ones read back where the field is, zeros elsewhere
+      reg_write(REG_CTRL, 32'hFFFF_FFFF);
+      reg_expect(REG_CTRL, 32'h0000_0333);
+      reg_write(REG_CTRL, 32'h0);
+      for (int n = 0; n < 4; n++) begin
+        for (int w = 0; w < ACC_WORDS; w++) reg_write(acc_address(n, w), 32'hFFFF_FFFF ^ (n << 8) ^ w);
+        for (int w = 0; w < EXE_WORDS; w++) reg_write(exe_address(n, w), 32'hFFFF_FFFF ^ (n << 8) ^ w);
+      end
+      check_registers(1);
+      reg_expect(REG_ID, {16'h5351, 8'h01, 8'(lanes)});
+      reg_expect(REG_START, 32'h0);
+      reg_expect(REG_STATUS, 32'h0);
+      reg_expect(REG_CYCLES, 32'h0);
+      reg_expect(REG_BUNDLES, 32'h0);
+      reg_expect(REG_STEERS, 32'h0);
+      reg_expect(REG_RECOVERY, 32'h0);
+      reg_write(coef_address(7, 2), 32'h80FF_017F);
+      reg_expect(coef_address(7, 2), 32'h80FF_017F);
+
+      // sizes, alignment and holes in the map: ERROR and no effect
+      reg_write(REG_CTRL, 32'h0000_0121);
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        expect_error(REG_CTRL, 1, 32'h0000_0212, 3'(size));
+        expect_error(REG_CTRL, 0, 0, 3'(size));
+      end
+      begin
+        bit [15:0] odd [6] = '{16'h0005, 16'h0006, 16'h0007, 16'h0102, 16'h1001, 16'h020B};
+        bit [15:0] holes [14] = '{16'h0024, 16'h0028, 16'h00FC, 16'h0134, 16'h0138, 16'h013C,
+                                  16'h01F4, 16'h022C, 16'h02FC, 16'h0300, 16'h0FFC, 16'h2000,
+                                  16'h8000, 16'hFFFC};
+        foreach (odd[i]) begin
+          expect_error(odd[i], 1, 32'hFFFF_FFFF);
+          expect_error(odd[i], 0);
+        end
+        foreach (holes[i]) begin
+          expect_error(holes[i], 1, 32'hFFFF_FFFF);
+          expect_error(holes[i], 0);
+        end
+      end
+      reg_expect(REG_CTRL, 32'h0000_0121);
+      check_registers(1);
+
+      // read-only registers ignore writes
+      ahb_single(op(REG_ID, 1, 32'h0), r);
+      ahb_single(op(REG_CYCLES, 1, 32'hFFFF), r);
+      reg_expect(REG_ID, {16'h5351, 8'h01, 8'(lanes)});
+      reg_expect(REG_CYCLES, 32'h0);
+
+      // HSTATUS, IDLE and BUSY, an unselected transfer and a held bus
+      ops = {op(REG_HSTATUS, 0), op(REG_HSTATUS, 0), op(REG_CTRL, 1, 32'h0000_0330, 2, 2'b00),
+             op(REG_CTRL, 1, 32'h0000_0330, 2, 2'b01), op(REG_CTRL, 1, 32'h0000_0330, 2, 2'b10, 0)};
+      ahb_run(ops, results);
+      foreach (results[i]) begin
+        if (results[i].error || results[i].waits != 0) fail($sformatf("transfer %0d of the idle set waited or failed", i));
+      end
+      if (results[0].data[1:0] != 2'b01) fail($sformatf("HSTATUS %08h, expected CORE_READY and no IRQ", results[0].data));
+      reg_expect(REG_CTRL, 32'h0000_0121);
+
+      // An address phase under a held bus is taken only at the edge where the bus is ready.
+      bus.hold = 1;
+      bus.hsel = 1;
+      bus.haddr = REG_CTRL;
+      bus.htrans = 2'b10;
+      bus.hwrite = 1;
+      bus.hsize = 2;
+      @(posedge bus.hclk);
+      #1.0;
+      bus.hold = 0;
+      @(posedge bus.hclk);
+      #1.0;
+      bus.htrans = 2'b00;
+      bus.hsel = 0;
+      bus.hwrite = 0;
+      bus.hwdata = 32'h0000_0003;
+      @(posedge bus.hclk);
+      while ((bus.hreadyout & ~bus.hold) !== 1'b1) @(posedge bus.hclk);
+      if (bus.hresp !== 1'b0) fail("write behind a held bus got ERROR");
+      #1.0;
+      model.write_register(REG_CTRL, 32'h0000_0003);
+      ahb_writes++;
+      reg_expect(REG_CTRL, 32'h0000_0003);
+
+      // back to back: writes, reads, errors and HSTATUS with no idle cycle between them
+      ops = {op(REG_CTRL, 1, 32'h0000_0310), op(REG_CTRL, 0), op(exe_address(2, 1), 1, 32'h0000_0555),
+             op(REG_HSTATUS, 0), op(exe_address(2, 1), 0), op(16'h0300, 0), op(coef_address(9, 3), 1, 32'h1234_5678),
+             op(coef_address(9, 3), 0), op(REG_CTRL, 0, 0, 3'd1), op(acc_address(1, 12), 1, 32'h0000_0012),
+             op(acc_address(1, 12), 0), op(REG_HSTATUS, 0), op(REG_ID, 0)};
+      ahb_run(ops, results);
+      if (results[0].error || results[1].error || results[1].data != 32'h0000_0310) fail("back-to-back CTRL write and read");
+      if (results[2].error || results[4].error || results[4].data != 32'h0000_0555) fail("back-to-back descriptor write and read");
+      if (results[3].error || results[3].waits != 0 || results[3].data[0] != 1) fail("back-to-back HSTATUS");
+      if (!results[5].error) fail("back-to-back read of a hole got OKAY");
+      if (results[6].error || results[7].error || results[7].data != 32'h1234_5678) fail("back-to-back coefficient write and read");
+      if (!results[8].error) fail("back-to-back halfword read got OKAY");
+      if (results[9].error || results[10].error || results[10].data != 32'h0000_0012) fail("back-to-back ACC_CTRL write and read");
+      if (results[11].error || results[11].waits != 0) fail("back-to-back HSTATUS after a core read");
+      if (results[12].error || results[12].data[31:8] != 24'h5351_01) fail("back-to-back ID read");
+      model.write_register(REG_CTRL, 32'h0000_0310);
+      model.write_register(exe_address(2, 1), 32'h0000_0555);
+      model.write_register(coef_address(9, 3), 32'h1234_5678);
+      model.write_register(acc_address(1, 12), 32'h0000_0012);
+      ahb_writes += 4;
+
+      // Workload with set 1 while set 2 is written: the writes wait a few cycles and issue holds.
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      for (int n = 0; n < 4; n++) begin
+        write_acc(n, acc_blank());
+        write_exe(n, exe_blank());
+      end
+      setup_workload(1, 32, IN_A, OUT_A);
+      write_binomial_set(32, 0);
+      start_stream("coefficients during a stream", 1, 1, 1, 0, s);
+      repeat (200) @(posedge bus.hclk);
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      expect_error(REG_CTRL, 1, 32'h0);
+      expect_error(REG_START, 1, 32'h1);
+      expect_error(acc_address(1, 0), 1, 32'h0);
+      expect_error(exe_address(0, 10), 1, 32'h0);
+      expect_error(exe_address(1, 0), 1, 32'h0);
+      reg_read(REG_BUNDLES, first);
+      worst_wait = 0;
+      for (int tap = 0; tap < 25; tap++) begin
+        binomial_vector(tap, 3, c);
+        for (int k = 0; k < 4; k++) begin
+          value = {c[4*k + 3], c[4*k + 2], c[4*k + 1], c[4*k]};
+          ahb_single(op(coef_address(64 + tap, k), 1, value), r);
+          if (r.error) fail("coefficient write during a stream got ERROR");
+          if (r.waits > worst_wait) worst_wait = r.waits;
+          model.write_register(coef_address(64 + tap, k), value);
+          ahb_writes++;
+        end
+      end
+      reg_read(REG_BUNDLES, value);
+      if (value <= first) fail($sformatf("BUNDLES does not count during the stream (%0d then %0d)", first, value));
+      reg_read(coef_address(32, 1), value);
+      if (value != model.read_register(coef_address(32, 1))) fail("set 1 reads back wrong during the stream");
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      wait_stream("coefficients during a stream", 1, s);
+      finish_stream("coefficients during a stream", 0, 1, s);
+      clear_done(1);
+      for (int tap = 0; tap < 25; tap++)
+        for (int k = 0; k < 4; k++)
+          reg_expect(coef_address(64 + tap, k), model.read_register(coef_address(64 + tap, k)));
+      pct = 100.0 * s.bundles / s.cycles;
+      $display("bench: coefficient writes waited at most %0d hclk cycles, issue %0.2f%%", worst_wait, pct);
+      if (worst_wait > 16) fail($sformatf("a coefficient write waited %0d hclk cycles", worst_wait));
+      if (pct < 90.0) fail($sformatf("issue %0.2f%% with coefficient writes", pct));
+
+      // the descriptors refused while BUSY still hold their values
+      check_registers(0);
+      reg_expect(REG_CTRL, ctrl_word(1, 1, 1, 0));
+
+      // STATUS: BUSY is read-only, DONE and AXI_ERR clear on one
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS, 32'h0);
+    endtask
+
+    // CORE RESET ALONE
+    // bus.rst_n falls between edges of both clocks and rises through the core's own synchronizer.
+    task core_reset_begin();
+      #1.3;
+      bus.rst_n = 0;
+      model.reset_registers();
+      ahb_writes = 0;
+    endtask
+
+    task core_reset_end(input string name);
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
+      ahb_result_t r;
+      int polls;
+
+      // in reset: HSTATUS answers at once, core registers give ERROR, bus.irq is low
+      repeat (4) @(posedge bus.hclk);
+      ahb_single(op(REG_HSTATUS, 0), r);
+      if (r.error || r.waits != 0 || r.data[0] != 0)
+        fail($sformatf("%s: HSTATUS %08h in core reset", name, r.data));
+      expect_error(REG_CTRL, 0);
+      expect_error(REG_CTRL, 1, 32'h0000_0011);
+      expect_error(coef_address(0, 0), 0);
+      if (bus.irq !== 1'b0) fail($sformatf("%s: irq high in core reset", name));
+      if (bus.axi_active !== 1'b0)
+        fail($sformatf("%s: AXI valid or ready high in core reset", name));
+
+      // release between hclk edges and poll HSTATUS from the first edge after it
+      @(posedge bus.hclk);
+      #6.1;
+      bus.rst_n = 1;
+      polls = 0;
+      forever begin
+        ops = {op(REG_HSTATUS, 0)};
+        ahb_run(ops, results);
+        if (results[0].error || results[0].waits != 0) fail($sformatf("%s: HSTATUS after release", name));
+        if (results[0].data[0]) break;
+        polls++;
+        if (polls > 12) fail($sformatf("%s: CORE_READY still 0 %0d hclk cycles after release", name, polls));
+      end
+      memory.core_ready = 1;
+
+      // a core access straight after CORE_READY, and the reset values
+      ops = {op(REG_CTRL, 0), op(REG_STATUS, 0)};
+      ahb_run(ops, results);
+      if (results[0].error || results[0].data != 0) fail($sformatf("%s: CTRL access after CORE_READY: error %0d data %08h", name, results[0].error, results[0].data));
+      if (results[1].error || results[1].data != 0) fail($sformatf("%s: STATUS %08h after core reset", name, results[1].data));
+    endtask
+
+    task check_reset_values(input bit all_descriptors);
+      reg_expect(REG_CYCLES, 0);
+      reg_expect(REG_BUNDLES, 0);
+      reg_expect(REG_STEERS, 0);
+      reg_expect(REG_RECOVERY, 0);
+      check_registers(all_descriptors);
+    endtask
+
+    task test_reset_core();
+      stream_t s;
+      ahb_result_t r;
+      int reads;
+      int writes;
+      int polls;
+
+      set_memory(100, 100, 100, 100, 100, 2, 6, 2, 6, 0);
+      write_random_vectors(40, 9, 1, 7);
+
+      // idle, after an odd number of writes, the last of them CTRL
+      reg_write(acc_address(0, 0), 32'h1234_5640);
+      reg_write(exe_address(1, 1), 32'h0000_02AB);
+      reg_write(REG_CTRL, 32'h0000_0321);
+      if (ahb_writes % 2 != 1) fail("reset case wants an odd write count");
+      core_reset_begin();
+      repeat (10) @(posedge bus.clk);
+      core_reset_end("idle reset after odd writes");
+      check_reset_values(1);
+      expect_quiet("idle reset after odd writes", 2000.0);
+
+      // idle after a stream, after an even number of writes, the last of them START
+      write_exe(0, three_by_three(40, 1));
+      write_acc(0, tile_run(IN_A, 64, 1, OUT_A, 64));
+      reg_write(REG_CTRL, ctrl_word(0, 0, 1, 0));
+      if (ahb_writes % 2 == 0) reg_write(coef_address(255, 0), 32'h0);
+      predict("stream before reset");
+      memory.clear_logs();
+      reg_write(REG_START, 1);
+      wait_stream("stream before reset", 1, s);
+      check_writes("stream before reset");
+      if (ahb_writes % 2 != 0) fail("reset case wants an even write count");
+      core_reset_begin();
+      repeat (6) @(posedge bus.hclk);
+      if (bus.irq !== 1'b0) fail("irq does not fall in core reset");
+      core_reset_end("idle reset after even writes");
+      reads = memory.read_bursts;
+      writes = memory.write_bursts;
+      expect_quiet("idle reset after even writes", 3000.0);
+      if (memory.read_bursts != reads || memory.write_bursts != writes) fail("a stream started after core reset");
+      check_reset_values(0);
+
+      // in mid-stream with a write waiting on the core: ERROR, and the coefficient keeps its value
+      write_exe(0, three_by_three(40, 3));
+      write_acc(0, tile_run(IN_A, 64, 3, OUT_A, 64));
+      reg_write(REG_CTRL, ctrl_word(0, 0, 1, 0));
+      if (ahb_writes % 2 == 1) reg_write(coef_address(255, 0), 32'h0);
+      predict("stream cut by reset");
+      memory.clear_logs();
+      reg_write(REG_START, 1);
+      if (ahb_writes % 2 != 1) fail("reset case wants an odd write count");
+      polls = 0;
+      while (memory.write_bursts < 4) begin
+        @(posedge bus.hclk);
+        polls++;
+        if (polls > 5000) fail("stream not draining when the reset should come");
+      end
+      // bus.rst_n falls 1 ns after the address phase, before the request can reach the core.
+      fork
+        begin
+          ahb_single(op(coef_address(40, 0), 1, ~model.read_register(coef_address(40, 0))), r);
+        end
+        begin
+          @(posedge bus.hclk);
+          #1.0;
+          bus.rst_n = 0;
+        end
+      join
+      model.reset_registers();
+      ahb_writes = 0;
+      if (!r.error) fail("a write waiting on the core when it entered reset ended OKAY");
+      core_reset_end("reset in mid-stream with a waiting write");
+      check_reset_values(1);
+      reg_expect(coef_address(40, 0), model.read_register(coef_address(40, 0)));
+      reads = memory.read_bursts;
+      writes = memory.write_bursts;
+      expect_quiet("reset in mid-stream", 2000.0);
+
+      // in mid-stream after an even number of writes, then a stream soon after release
+      write_random_vectors(40, 9, 1, 7);
+      write_exe(0, three_by_three(40, 3));
+      write_acc(0, tile_run(IN_A, 64, 3, OUT_A, 64));
+      reg_write(REG_CTRL, ctrl_word(0, 0, 1, 0));
+      if (ahb_writes % 2 != 0) reg_write(coef_address(255, 0), 32'h0);
+      predict("stream cut by reset");
+      memory.clear_logs();
+      reg_write(REG_START, 1);
+      reg_write(coef_address(255, 1), 32'h0);
+      if (ahb_writes % 2 != 0) fail("reset case wants an even write count");
+      repeat (200) @(posedge bus.hclk);
+      core_reset_begin();
+      core_reset_end("reset in mid-stream after even writes");
+      check_reset_values(0);
+      expect_quiet("reset in mid-stream after even writes", 1000.0);
+      write_exe(0, three_by_three(40, 2));
+      write_acc(0, tile_run(IN_B, 64, 2, OUT_B, 64));
+      run_stream("stream after core reset", 0, 0, s);
+    endtask
+
+    // FABRIC RESET ALONE
+    task fabric_reset_begin();
+      #2.1;
+      bus.hresetn = 0;
+      bus.hsel = 0;
+      bus.htrans = 2'b00;
+      bus.hwrite = 0;
+    endtask
+
+    task test_reset_fabric();
+      stream_t s;
+      ahb_result_t r;
+      bit [31:0] old_value;
+      bit [31:0] value;
+
+      set_memory(100, 100, 100, 100, 100, 2, 6, 2, 6, 0);
+      write_random_vectors(40, 9, 1, 7);
+      write_exe(0, three_by_three(40, 4));
+      write_acc(0, tile_run(IN_A, 64, 4, OUT_A, 64));
+
+      // mid-stream after an odd number of writes; a write in the first cycle after release
+      start_stream("stream across fabric reset", 0, 0, 1, 0, s);
+      if (ahb_writes % 2 == 0) reg_write(coef_address(255, 0), 32'h0);
+      repeat (100) @(posedge bus.hclk);
+      if (memory.read_bursts == 0) fail("stream not moving data when the fabric reset comes");
+      fabric_reset_begin();
+      repeat (3) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
+      ahb_single(op(coef_address(200, 0), 1, 32'h0102_0304), r);
+      if (r.error) fail("write in the first cycle after fabric reset got ERROR");
+      model.write_register(coef_address(200, 0), 32'h0102_0304);
+      reg_expect(coef_address(200, 0), 32'h0102_0304);
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+
+      // mid-stream after an even number of writes, with a write waiting on the core; then a write
+      // in the second cycle after release
+      reg_write(coef_address(201, 1), 32'h7777_1111);
+      if (ahb_writes % 2 != 0) fail("reset case wants an even write count");
+      old_value = model.read_register(coef_address(201, 1));
+      fork
+        ahb_single(op(coef_address(201, 1), 1, 32'h0A0B_0C0D), r);
+        begin
+          @(posedge bus.hclk);
+          @(posedge bus.hclk);
+          fabric_reset_begin();
+        end
+      join
+      repeat (2) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
+      @(posedge bus.hclk);
+      #1.0;
+      ahb_single(op(coef_address(202, 0), 1, 32'h1111_2222), r);
+      if (r.error) fail("write in the second cycle after fabric reset got ERROR");
+      model.write_register(coef_address(202, 0), 32'h1111_2222);
+      reg_expect(coef_address(202, 0), 32'h1111_2222);
+      reg_read(coef_address(201, 1), value);
+      if (value != old_value && value != 32'h0A0B_0C0D)
+        fail($sformatf("coefficient under a cut write reads %08h, neither old %08h nor new", value, old_value));
+      model.write_register(coef_address(201, 1), value);
+      reg_write(coef_address(201, 1), 32'h5555_AAAA);
+      reg_expect(coef_address(201, 1), 32'h5555_AAAA);
+
+      // the stream goes on and completes
+      wait_stream("stream across fabric reset", 1, s);
+      finish_stream("stream across fabric reset", 0, 1, s);
+      check_registers(0);
+
+      // bus.irq falls in fabric reset and comes back with DONE still set
+      if (bus.irq !== 1'b1) fail("irq low with DONE and IRQ_DONE_EN");
+      fabric_reset_begin();
+      repeat (4) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
+      ahb_single(op(REG_HSTATUS, 0), r);
+      if (r.error || r.waits != 0 || r.data[0] != 1) fail($sformatf("HSTATUS %08h in the first cycle after fabric reset", r.data));
+      repeat (6) @(posedge bus.hclk);
+      if (bus.irq !== 1'b1) fail("irq does not return after fabric reset with DONE set");
+      clear_done(1);
+
+      // idle, odd then even writes, each followed by a fabric reset and a write in the first cycle
+      for (int parity = 1; parity >= 0; parity--) begin
+        if (ahb_writes % 2 != parity) reg_write(coef_address(255, 2), 32'h0);
+        fabric_reset_begin();
+        repeat (2) @(posedge bus.hclk);
+        #1.0;
+        bus.hresetn = 1;
+        ahb_single(op(REG_CTRL, 1, ctrl_word(0, 0, 1, parity)), r);
+        if (r.error) fail("CTRL write in the first cycle after fabric reset got ERROR");
+        model.write_register(REG_CTRL, ctrl_word(0, 0, 1, parity));
+        ahb_writes++;
+        check_registers(0);
+        expect_quiet("fabric reset while idle", 1000.0);
+      end
+
+      // a stream after all that
+      write_exe(0, three_by_three(40, 2));
+      write_acc(0, tile_run(IN_B, 64, 2, OUT_B, 64));
+      run_stream("stream after fabric resets", 0, 0, s);
+    endtask
+
+    // LIMITS
+    task test_limits();
+      stream_t s;
+      real pct;
+      exe_spec_t e;
+      acc_spec_t a;
+      bit [7:0] c [16];
+      logic [127:0] word;
+      int expected [4];
+
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+
+      // Saturation and rounding. Tile: pixels 0 to 31 are 4095, pixels 32 to 63 vary.
+      for (int p = 0; p < 32; p++) poke_pixel(IN_A + 2 * p, 4095);
+      fill_pixels(IN_A + 64, 32, 0, 4095);
+      for (int tap = 0; tap < 25; tap++) begin
+        // shift 11: the order of taps decides once a lane saturates
+        for (int i = 0; i < 16; i++) begin
+          case (i / 4)
+            0: c[i] = tap < 17 ? 8'd127 : 8'h80;
+            1: c[i] = tap < 8 ? 8'h80 : 8'd127;
+            2: c[i] = 8'd127;
+            default: c[i] = 8'h80;
+          endcase
+        end
+        write_vector(150 + tap, c);
+        // shift 1
+        for (int i = 0; i < 16; i++) begin
+          case (i / 4)
+            0: c[i] = 8'd127;
+            1: c[i] = tap == 0 ? 8'd1 : 8'd0;
+            2: c[i] = tap == 0 ? 8'd1 : (tap == 1 ? 8'hFF : (tap == 2 ? 8'd1 : 8'd0));
+            default: c[i] = 8'h80;
+          endcase
+        end
+        write_vector(180 + tap, c);
+        // shift 15
+        for (int i = 0; i < 16; i++) begin
+          case (i / 4)
+            0: c[i] = 8'd127;
+            1: c[i] = tap < 17 ? 8'd127 : 8'h80;
+            2: c[i] = 8'h80;
+            default: c[i] = tap == 0 ? 8'd1 : 8'd0;
+          endcase
+        end
+        write_vector(210 + tap, c);
+      end
+      // shift 0, on pixels 32 to 47
+      for (int i = 0; i < 16; i++) begin
+        case (i / 4)
+          0: c[i] = 8'd1;
+          1: c[i] = 8'd2;
+          2: c[i] = 8'hFF;
+          default: c[i] = 8'd0;
+        endcase
+      end
+      write_vector(240, c);
+      foreach (c[i]) c[i] = (i % 4 == 3) ? 8'd1 : 8'd0;
+      write_vector(241, c);
+
+      e = exe_blank();
+      e.count = '{0, 24, 0, 0};
+      e.coef_stride = '{0, 1, 0, 0};
+      e.coef_base = 150;
+      e.shift = 11;
+      e.next = 1;
+      e.last = 0;
+      write_exe(0, e);
+      e.coef_base = 180;
+      e.shift = 1;
+      e.next = 2;
+      write_exe(1, e);
+      e.coef_base = 210;
+      e.shift = 15;
+      e.next = 3;
+      write_exe(2, e);
+      e = exe_blank();
+      e.count = '{0, 1, 0, 0};
+      e.in_base = 32;
+      e.coef_base = 240;
+      e.coef_stride = '{0, 1, 0, 0};
+      e.shift = 0;
+      write_exe(3, e);
+      a = acc_blank();
+      a.fetch_base = IN_A;
+      a.fetch_count = '{1, 0, 3, 0};
+      a.fetch_stride = '{64, 0, 0, 0};
+      a.drain_base = OUT_A;
+      a.drain_count = '{0, 0, 3, 0};
+      a.drain_stride = '{32, 0, 32, 0};
+      write_acc(0, a);
+      run_stream("saturation and rounding", 0, 0, s);
+
+      // figures worked out by hand from the rounding rule, checked apart from the model
+      expected = '{2048, 2269, 4095, 0};
+      for (int g = 0; g < 4; g++) check_lane_group(OUT_A, g, expected[g], "shift 11");
+      expected = '{4095, 2048, 2048, 0};
+      for (int g = 0; g < 4; g++) check_lane_group(OUT_A + 32, g, expected[g], "shift 1");
+      expected = '{256, 128, 0, 0};
+      for (int g = 0; g < 4; g++) check_lane_group(OUT_A + 64, g, expected[g], "shift 15");
+
+      // broadcast: every lane takes the same pixel with its own coefficients, from odd P
+      write_random_vectors(20, 9, -30, 90);
+      e = exe_blank();
+      e.count = '{2, 2, 7, 1};
+      e.in_base = 3;
+      e.in_stride = '{1, 64, 5, 128};
+      e.coef_base = 20;
+      e.coef_stride = '{1, 3, 0, 0};
+      e.res_stride = '{0, 0, 2, 16};
+      e.shift = 6;
+      e.broadcast = 1;
+      write_exe(1, e);
+      write_acc(1, tile_run(IN_B, 16, 1, OUT_B, 16));
+      run_stream("broadcast", 1, 1, s);
+
+      // 1x1 kernel: every bundle closes a group, so issue runs at half rate. The first stream
+      // drains every group and is limited by the write channel. The second writes its 64 groups
+      // over 16 result words and drains those, so only the issue rule limits it.
+      write_random_vectors(30, 1, 10, 40);
+      e = exe_blank();
+      e.count = '{0, 0, 7, 7};
+      e.in_stride = '{0, 0, 16, 0};
+      e.coef_base = 30;
+      e.res_stride = '{0, 0, 2, 16};
+      e.shift = 4;
+      e.tiles = 5;
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_C, 4, 6, OUT_C, 64));
+      run_stream("1x1 kernel", 2, 2, s);
+      e.res_stride = '{0, 0, 2, 0};
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_C, 4, 6, OUT_C + 32'h4000, 8));
+      run_stream("1x1 kernel issue", 2, 2, s);
+      pct = 100.0 * s.bundles / s.cycles;
+      $display("FIGURE pointwise_issue_pct %0.2f", pct);
+      if (pct > 50.5 || pct < 40.0)
+        fail($sformatf("1x1 kernel issues in %0.2f%% of cycles, expected near 50%%", pct));
+
+      // window edge: groups start 12 pixels apart, on odd P below 16 lanes, and the widest
+      // filter reaches window offset 31
+      begin
+        int parity;
+        int taps;
+        parity = (lanes == 16) ? 0 : 1;
+        taps = 32 - parity - (lanes - 1);
+        write_random_vectors(60, taps * 2, -20, 60);
+        e = exe_blank();
+        e.count = '{taps - 1, 1, 9, 0};
+        e.in_base = parity;
+        e.in_stride = '{1, 128, 12, 0};
+        e.coef_base = 60;
+        e.coef_stride = '{1, taps, 0, 0};
+        e.res_stride = '{0, 0, 2, 0};
+        e.shift = 10;
+        write_exe(3, e);
+        write_acc(3, tile_run(IN_D, 16, 1, OUT_D, 10));
+        run_stream("window edge", 3, 3, s);
+      end
+    endtask
+
+    task check_lane_group(input bit [31:0] burst, input int group, input int expected, input string what);
+      logic [127:0] data;
+      int lane;
+      for (int k = 0; k < 4; k++) begin
+        lane = 4 * group + k;
+        if (lane >= lanes) continue;
+        data = memory.peek((burst >> 4) + lane / 8);
+        if (data[16 * (lane % 8) +: 12] != expected)
+          fail($sformatf("%s: lane %0d gives %0d, the rounding rule gives %0d", what, lane,
+                         data[16 * (lane % 8) +: 12], expected));
+      end
+    endtask
+
+    // RANDOM STREAMS
+    // Each stream draws execute and access descriptors within the descriptor rules, the
+    // AXI latencies and stalls, and sometimes a branch or an in-place pass. A draw that the model
+    // finds outside the rules is drawn again.
+    task random_exe(input int tiles, input int bursts, output exe_spec_t e, output int words);
+      int span;
+      int taps;
+      int tries;
+      for (tries = 0; tries < 200; tries++) begin
+        e = exe_blank();
+        e.count[0] = rng.range(0, 5);
+        e.count[1] = rng.range(0, 4);
+        e.count[2] = rng.range(0, 7);
+        e.count[3] = rng.range(0, 2);
+        if ((e.count[2] + 1) * (e.count[3] + 1) > 40) continue;
+        e.in_stride[0] = rng.chance(85) ? 1 : rng.range(0, 2);
+        e.in_stride[1] = 16 * rng.range(1, 8);
+        e.in_stride[2] = rng.range(1, 20);
+        e.in_stride[3] = 16 * rng.range(0, 16);
+        e.broadcast = rng.chance(15);
+        e.in_base = rng.range(0, 40);
+        if (lanes == 16 && !e.broadcast) e.in_base &= ~1;
+        if (lanes == 16 && !e.broadcast) e.in_stride[2] = 2 * rng.range(1, 10);
+        if (lanes == 16 && !e.broadcast) e.in_stride[1] &= ~1;
+        span = e.in_base + e.count[0] * e.in_stride[0] + e.count[1] * e.in_stride[1] +
+               e.count[2] * e.in_stride[2] + e.count[3] * e.in_stride[3] + 32;
+        if (span > bursts * 32) continue;
+        if (e.count[0] * e.in_stride[0] + 1 + lanes > 32) continue;
+        taps = (e.count[0] + 1) * (e.count[1] + 1);
+        e.coef_base = rng.range(0, 255);
+        e.coef_stride = '{1, e.count[0] + 1, rng.chance(30) ? taps : 0, 0};
+        e.res_base = 2 * rng.range(0, 4);
+        e.res_stride = '{0, 0, 2, 2 * (e.count[2] + 1)};
+        words = e.res_base + 2 * (e.count[2] + 1) * (e.count[3] + 1);
+        if (words > 128) continue;
+        e.shift = $clog2(taps * 40) + rng.range(-1, 2);
+        if (e.shift > 15) e.shift = 15;
+        if (e.shift < 0) e.shift = 0;
+        e.tiles = tiles - 1;
+        break;
+      end
+      if (tries == 200) fail("no execute descriptor drawn within the rules");
+    endtask
+
+    // Lane 0 draws from its own range, so that a branch on its sign can go either way.
+    task random_vectors_for(input exe_spec_t e, input int lane0_low = -40, input int lane0_high = 100);
+      bit used [256];
+      bit [7:0] c [16];
+      int v;
+      foreach (used[i]) used[i] = 0;
+      for (int i3 = 0; i3 <= e.count[3]; i3++)
+        for (int i2 = 0; i2 <= e.count[2]; i2++)
+          for (int i1 = 0; i1 <= e.count[1]; i1++)
+            for (int i0 = 0; i0 <= e.count[0]; i0++) begin
+              v = (e.coef_base + i0 * e.coef_stride[0] + i1 * e.coef_stride[1] + i2 * e.coef_stride[2] +
+                   i3 * e.coef_stride[3]) & 255;
+              used[v] = 1;
+            end
+      foreach (used[v]) begin
+        if (!used[v] || (model.coef_known[v][0] && model.coef_known[v][1] && model.coef_known[v][2] &&
+                         model.coef_known[v][3] && rng.chance(70))) continue;
+        foreach (c[i]) c[i] = 8'(rng.range(-40, 100));
+        c[0] = 8'(rng.range(lane0_low, lane0_high));
+        write_vector(v, c);
+      end
+    endtask
+
+    function acc_spec_t random_acc(bit [31:0] in_address, int bursts, int tiles,
+                                   bit [31:0] out_address, int drains);
+      acc_spec_t a;
+      a = tile_run(in_address, bursts, tiles, out_address, drains);
+      if (bursts % 4 == 0 && rng.chance(40)) begin
+        a.fetch_count = '{3, bursts / 4 - 1, tiles - 1, 0};
+        a.fetch_stride = '{64, 512, 512 * (bursts / 4), 0};
+      end
+      if (tiles % 2 == 0 && rng.chance(40)) begin
+        a.fetch_count[2] = 1;
+        a.fetch_count[3] = tiles / 2 - 1;
+        a.fetch_stride[3] = a.fetch_stride[2] * 2 + 4096;
+      end
+      if (rng.chance(40)) a.drain_stride[2] = drains * 32 + 32 * rng.range(0, 8);
+      return a;
+    endfunction
+
+    // Runs the model on a draw without touching CTRL; 1 when the draw keeps to the rules
+    function bit trial(bit [31:0] control);
+      bit [31:0] saved;
+      saved = model.ctrl;
+      model.ctrl = control;
+      model.image = memory.store;
+      model.unknown.delete();
+      model.run();
+      model.ctrl = saved;
+      return model.errors.size() == 0;
+    endfunction
+
+    task test_random();
+      stream_t s;
+      exe_spec_t e;
+      exe_spec_t e2;
+      acc_spec_t a;
+      int kind;
+      int bursts;
+      int tiles;
+      int tiles2;
+      int words;
+      int words2;
+      int drains;
+      int order [4];
+      int attempt;
+      bit [31:0] in_address;
+      bit [31:0] out_address;
+
+      for (int stream = 0; stream < 24; stream++) begin
+        set_memory(rng.range(30, 100), rng.range(30, 100), rng.range(30, 100), rng.range(40, 100),
+                   rng.range(30, 100), 1, rng.range(1, 30), 1, rng.range(1, 30), rng.chance(30));
+        kind = stream % 3;
+        order = '{0, 1, 2, 3};
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int t;
+          j = rng.range(0, i);
+          t = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+        for (attempt = 0; attempt < 20; attempt++) begin
+          in_address = 32'h0100_0000 + 32'h1_0000 * stream + 64 * rng.range(0, 63);
+          out_address = 32'h0200_0000 + 32'h1_0000 * stream + 32 * rng.range(0, 63);
+          bursts = 8 * rng.range(1, 8);
+          tiles = rng.range(1, 3);
+          random_exe(tiles, bursts, e, words);
+          drains = (words + 1) / 2 + rng.range(0, 2);
+          if (drains > 64) drains = 64;
+          if (kind == 1) random_vectors_for(e, -60, 60);
+          else random_vectors_for(e);
+          if (kind == 0) begin
+            // one plain descriptor
+            e.last = 1;
+            write_exe(order[0], e);
+            write_acc(order[1], random_acc(in_address, bursts, tiles, out_address, drains));
+          end else begin
+            // a second descriptor, reached by a branch or entered in place
+            tiles2 = rng.range(1, 2);
+            random_exe(tiles2, bursts, e2, words2);
+            random_vectors_for(e2);
+            e2.last = 1;
+            if (kind == 1) begin
+              e.br_cond = 2;
+              e.br_level = rng.range(0, 2);
+              e.br_exe = order[2];
+              e.steer_acc = order[3];
+              e.last = 1;
+              write_acc(order[1], random_acc(in_address, bursts, tiles, out_address, drains));
+              write_acc(order[3], random_acc(in_address + 32'h8000, bursts, tiles2, out_address + 32'h8000,
+                                             (words2 + 1) / 2 > drains ? (words2 + 1) / 2 : drains));
+            end else begin
+              // the in-place pass reads back what the first pass wrote
+              e.next = order[2];
+              e.last = 0;
+              e2.in_place = 1;
+              e2.steer_acc = order[3];
+              a = tile_run(in_address, bursts, tiles, out_address, drains);
+              write_acc(order[1], a);
+              a = tile_run(out_address, bursts, tiles2, out_address + 32'h8000, (words2 + 1) / 2);
+              write_acc(order[3], a);
+            end
+            write_exe(order[0], e);
+            write_exe(order[2], e2);
+          end
+          if (trial(ctrl_word(order[1], order[0], 1, 0))) break;
+          $display("bench: random stream %0d draw %0d redrawn: %s", stream, attempt, model.errors[0]);
+        end
+        if (attempt == 20) fail("no random stream drawn within the rules");
+        run_stream($sformatf("random stream %0d (kind %0d)", stream, kind), order[1], order[0], s);
+      end
+    endtask
+
+    // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+    // Each case follows one trace of a deliberately wrong model (MC-1 to MC-10 of the
+    // protocol model check), and each stream is checked against the reference model.
+    task mc_branch_setup(input int branch_group, input bit [31:0] in_address);
+      exe_spec_t e;
+      bit [7:0] c [16];
+      for (int tap = 0; tap < 25; tap++) begin
+        foreach (c[i]) c[i] = 8'(rng.range(0, 20));
+        c[0] = (tap == 0) ? 8'hFF : 8'h00;
+        write_vector(100 + tap, c);
+      end
+      for (int t = 0; t < 2; t++)
+        for (int g = 0; g < 14; g++)
+          poke_pixel(in_address + t * 2048 + 2 * ((g / 7) * 128 + (g % 7) * 16),
+                     (t == 0 && g == branch_group) ? 100 + g : 0);
+      e = branch_geometry(100, 6);
+      e.tiles = 1;
+      e.br_cond = 2;
+      e.br_level = 1;
+      e.br_exe = 1;
+      e.steer_acc = 1;
+      write_exe(0, e);
+      write_acc(0, tile_run(in_address, 32, 2, OUT_A, 14));
+      write_random_vectors(130, 9, 0, 25);
+      e = exe_blank();
+      e.count = '{2, 2, 4, 0};
+      e.in_stride = '{1, 128, 16, 0};
+      e.coef_base = 130;
+      e.coef_stride = '{1, 3, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 6;
+      e.tiles = 1;
+      write_exe(1, e);
+      write_acc(1, tile_run(IN_B, 32, 2, OUT_B, 14));
+    endtask
+
+    int restart_read;              // read burst that starts the restarted fetch
+
+    // Runs the branch stream with read burst hold (one of tile 1's fill) held until hold_offset
+    // cycles after the first arvalid, or not held when hold is negative. Returns the steer's
+    // cycle after the first arvalid, from the restarted read and RECOVERY.
+    task mc_branch_run(input string name, input int hold, input int hold_offset, output longint steer_cycle,
+                       output stream_t s);
+      int polls;
+      memory.hold_burst = hold;
+      memory.hold_until = 64'h7FFF_FFFF_FFFF;
+      start_stream(name, 0, 0, 1, 0, s);
+      polls = 0;
+      while (memory.read_cycles.size() == 0) begin
+        @(posedge bus.clk);
+        polls++;
+        if (polls > 2000) fail({name, ": no read after START"});
+      end
+      memory.hold_until = memory.read_cycles[0] + hold_offset;
+      wait_stream(name, 1, s);
+      finish_stream(name, 0, 0, s);
+      clear_done(1);
+      memory.hold_burst = -1;
+      restart_read = -1;
+      foreach (memory.read_log[j]) begin
+        if (memory.read_log[j] == IN_B) begin
+          restart_read = j;
+          break;
+        end
+      end
+      if (restart_read < 32) fail($sformatf("%s: no restarted fetch after tile 0", name));
+      if (s.recovery < 1 || s.recovery > 6) fail($sformatf("%s: RECOVERY %0d, expected 1 to 6", name, s.recovery));
+      steer_cycle = memory.read_cycles[restart_read] - s.recovery - memory.read_cycles[0];
+      $display("bench: %s: steer at cycle %0d, restart at read burst %0d%s", name, steer_cycle, restart_read,
+               hold >= 0 ? $sformatf(", read burst %0d held to cycle %0d", hold, hold_offset) : "");
+    endtask
+
+    task test_mc();
+      stream_t s;
+      exe_spec_t e;
+      acc_spec_t a;
+      bit [7:0] c [16];
+      longint steer_cycle;
+      longint base;
+      longint held;
+
+      // MC-10 and MC-7: branch at the end of the first group while tile 1's fill is still
+      // owed; its data is held 20 cycles past the steer, and the restart may not wait for it.
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      mc_branch_setup(0, IN_A);
+      mc_branch_run("MC-10 calibration", -1, 0, steer_cycle, s);
+      held = steer_cycle + 20;
+      mc_branch_run("MC-10 held fill", 32, int'(held), steer_cycle, s);
+      if (memory.read_cycles[restart_read] - memory.read_cycles[0] >= held)
+        fail("MC-10: the restarted arvalid waits for the held beats");
+
+      // MC-4: tile 1's last beats land on the steer's cycle and the cycles around it
+      mc_branch_setup(9, IN_C);
+      mc_branch_run("MC-4 calibration", -1, 0, steer_cycle, s);
+      if (restart_read != 64) fail("MC-4: tile 1 was not fully requested before the steer");
+      base = steer_cycle;
+      for (int offset = -8; offset <= 4; offset++)
+        mc_branch_run($sformatf("MC-4 fill lands at steer %0d", offset), 63, int'(base) + offset, steer_cycle, s);
+
+      // MC-5, MC-1: one tile, then an in-place descriptor re-reading its results while awready
+      // is held low, so the result tile still waits in out_ready when the steer comes
+      set_memory(100, 100, 100, 100, 100, 2, 4, 2, 4, 1);
+      write_random_vectors(40, 9, 1, 7);
+      write_random_vectors(50, 3, 8, 16);
+      e = three_by_three(40, 1);
+      e.next = 1;
+      e.last = 0;
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_A, 64, 1, OUT_C, 64));
+      e = exe_blank();
+      e.count = '{2, 0, 14, 3};
+      e.in_stride = '{1, 0, 16, 256};
+      e.coef_base = 50;
+      e.coef_stride = '{1, 0, 0, 0};
+      e.res_stride = '{0, 0, 2, 30};
+      e.shift = 5;
+      e.tiles = 1;
+      e.in_place = 1;
+      e.steer_acc = 3;
+      write_exe(1, e);
+      a = acc_blank();
+      a.fetch_base = OUT_C;
+      a.fetch_count = '{31, 0, 1, 0};
+      a.fetch_stride = '{64, 0, 2048, 0};
+      a.drain_base = OUT_D;
+      a.drain_count = '{59, 0, 1, 0};
+      a.drain_stride = '{32, 0, 1920, 0};
+      write_acc(3, a);
+      memory.aw_ready_pct = 0;
+      start_stream("MC-1 writes held", 2, 2, 1, 0, s);
+      repeat (600) @(posedge bus.hclk);
+      memory.aw_ready_pct = 100;
+      wait_stream("MC-1 writes held", 1, s);
+      finish_stream("MC-1 writes held", 0, 0, s);
+      clear_done(1);
+
+      // MC-2: every write issued, each response 30 cycles late
+      set_memory(100, 100, 100, 100, 100, 2, 4, 30, 30, 1);
+      run_stream("MC-2 late responses", 2, 2, s);
+
+      // MC-3: the steer finds the drain part way through the tile
+      set_memory(100, 100, 15, 100, 100, 2, 4, 2, 6, 1);
+      run_stream("MC-3 steer during the drain", 2, 2, s);
+
+      // MC-6: tile 0 ends, tile 1 branches after its first group into an in-place descriptor
+      // that re-reads tile 0's results, so two steers follow each other
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 1);
+      for (int tap = 0; tap < 25; tap++) begin
+        foreach (c[i]) c[i] = 8'(rng.range(0, 20));
+        c[0] = (tap == 0) ? 8'hFF : 8'h00;
+        write_vector(100 + tap, c);
+      end
+      for (int t = 0; t < 3; t++)
+        for (int g = 0; g < 14; g++)
+          poke_pixel(IN_D + t * 2048 + 2 * ((g / 7) * 128 + (g % 7) * 16), (t == 1 && g == 0) ? 300 : 0);
+      e = branch_geometry(100, 6);
+      e.tiles = 2;
+      e.br_cond = 2;
+      e.br_level = 1;
+      e.br_exe = 3;
+      e.steer_acc = 2;
+      write_exe(0, e);
+      write_acc(0, tile_run(IN_D, 32, 3, OUT_A, 14));
+      write_acc(2, tile_run(IN_B, 32, 1, OUT_B, 14));
+      write_random_vectors(50, 3, 8, 16);
+      e = exe_blank();
+      e.count = '{2, 0, 6, 0};
+      e.in_stride = '{1, 0, 16, 0};
+      e.coef_base = 50;
+      e.coef_stride = '{1, 0, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 5;
+      e.tiles = 0;
+      e.in_place = 1;
+      e.steer_acc = 1;
+      write_exe(3, e);
+      write_acc(1, tile_run(OUT_A, 8, 1, OUT_D, 14));
+      run_stream("MC-6 branch into in-place", 0, 0, s);
+      if (model.steers != 2) fail("MC-6 case did not steer twice");
+
+      // A branch in tile 0 into the in-place descriptor: nothing to drain, so RECOVERY holds
+      for (int t = 0; t < 3; t++)
+        poke_pixel(IN_D + t * 2048, t == 0 ? 300 : 0);
+      poke_pixel(IN_D + 2048, 0);
+      run_stream("branch into in-place in tile 0", 0, 0, s);
+      if (model.steers != 2) fail("branch into in-place case did not steer twice");
+      if (s.recovery < 1 || s.recovery > 6) fail($sformatf("RECOVERY %0d after the in-place steer, expected 1 to 6", s.recovery));
+
+      // MC-9 and MC-8: tiles of two 1x1 groups, the next tile waiting
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      write_random_vectors(30, 1, 10, 40);
+      e = exe_blank();
+      e.count = '{0, 0, 1, 0};
+      e.in_stride = '{0, 0, 16, 0};
+      e.coef_base = 30;
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 4;
+      e.tiles = 19;
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_A, 1, 20, OUT_A, 2));
+      run_stream("MC-9 two-group tiles", 2, 2, s);
+    endtask
+
+    // MAIN
+    task run();
+      bring_up();
+      case (test)
+        "workload":     test_workload();
+        "idle":         test_idle();
+        "branch":       test_branch();
+        "inplace":      test_inplace();
+        "axi":          test_axi();
+        "ahb":          test_ahb();
+        "reset_core":   test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "limits":       test_limits();
+        "random":       test_random();
+        "mc":           test_mc();
+        default:        fail({"unknown test ", test});
+      endcase
+      repeat (10) @(posedge bus.hclk);
+      if (!failed) begin
+        $display("bench: %s finished at %0d ns", test, $time);
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+  endclass
+
+endpackage

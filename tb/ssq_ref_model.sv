@@ -1,0 +1,869 @@
+`timescale 1ns/1ps
+
+package ssq_ref_pkg;
+
+  // REGISTER MAP
+  localparam bit [15:0] REG_ID       = 16'h0000;
+  localparam bit [15:0] REG_CTRL     = 16'h0004;
+  localparam bit [15:0] REG_START    = 16'h0008;
+  localparam bit [15:0] REG_STATUS   = 16'h000C;
+  localparam bit [15:0] REG_CYCLES   = 16'h0010;
+  localparam bit [15:0] REG_BUNDLES  = 16'h0014;
+  localparam bit [15:0] REG_STEERS   = 16'h0018;
+  localparam bit [15:0] REG_RECOVERY = 16'h001C;
+  localparam bit [15:0] REG_HSTATUS  = 16'h0020;
+  localparam bit [15:0] ACC_BASE     = 16'h0100;
+  localparam bit [15:0] EXE_BASE     = 16'h0200;
+  localparam bit [15:0] COEF_BASE    = 16'h1000;
+
+  localparam int ACC_WORDS = 13;
+  localparam int EXE_WORDS = 11;
+
+  localparam int ACC_MAX = 8388607;
+  localparam int ACC_MIN = -8388608;
+
+  function automatic bit [15:0] acc_address(int n, int word);
+    return ACC_BASE + 16'(n * 64 + word * 4);
+  endfunction
+
+  function automatic bit [15:0] exe_address(int n, int word);
+    return EXE_BASE + 16'(n * 64 + word * 4);
+  endfunction
+
+  function automatic bit [15:0] coef_address(int vector, int word);
+    return COEF_BASE + 16'(vector * 16 + word * 4);
+  endfunction
+
+  // Fields that a register stores, and low address bits whose read-back is left open
+  function automatic bit [31:0] acc_mask(int word);
+    if (word >= 2 && word <= 5) return 32'h0000_FFFF;
+    if (word >= 8 && word <= 11) return 32'h0000_FFFF;
+    if (word == 12) return 32'h0000_0013;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic bit [31:0] acc_open_bits(int word);
+    if (word == 0 || (word >= 2 && word <= 5)) return 32'h0000_003F;
+    if (word == 6 || (word >= 8 && word <= 11)) return 32'h0000_001F;
+    return 32'h0;
+  endfunction
+
+  function automatic bit [31:0] exe_mask(int word);
+    case (word)
+      1: return 32'h0000_07FF;
+      2, 3, 4, 5: return 32'h0000_0FFF;
+      6: return 32'h0000_00FF;
+      8: return 32'h0000_007F;
+      10: return 32'h0FFF_FF1F;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // INITIAL MEMORY IMAGE
+  // Every beat that nobody wrote reads as a hash of its address. Bits 15:12 of each pixel
+  // carry noise on purpose, because the engine must ignore them.
+  function automatic logic [127:0] initial_beat(int unsigned beat);
+    logic [127:0] data;
+    bit [31:0] h;
+    for (int k = 0; k < 8; k++) begin
+      h = beat * 32'h9E37_79B1 + 32'(k) * 32'h85EB_CA77 + 32'h1234_5678;
+      h = h ^ (h >> 15);
+      h = h * 32'h2C1B_3C6D;
+      h = h ^ (h >> 12);
+      data[16*k +: 16] = h[15:0];
+    end
+    return data;
+  endfunction
+
+  // PSEUDO-RANDOM NUMBERS
+  // Kept apart from $urandom, so a run repeats exactly from its seed.
+  class ssq_rng;
+    bit [31:0] state;
+
+    function new(int unsigned seed);
+      state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+      if (state == 0) state = 32'h1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = 32'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // DESCRIPTORS FROM ABSOLUTE STRIDES
+  // The engine takes incremental steps, so each level's step also rewinds the levels below.
+  // A level that runs once never steps, and its step is left 0.
+  typedef struct {
+    bit [31:0] fetch_base;
+    int fetch_count [4];
+    int fetch_stride [4];
+    bit [31:0] drain_base;
+    int drain_count [4];
+    int drain_stride [4];
+    int next;
+    bit last;
+  } acc_spec_t;
+
+  typedef struct {
+    int count [4];
+    int in_base;
+    int in_stride [4];
+    int coef_base;
+    int coef_stride [4];
+    int res_base;
+    int res_stride [4];
+    int shift;
+    bit broadcast;
+    int tiles;
+    int next;
+    bit last;
+    bit in_place;
+    int br_level;
+    int br_cond;
+    int br_exe;
+    int steer_acc;
+  } exe_spec_t;
+
+  function automatic int incremental(int count [4], int stride [4], int level);
+    int step;
+    if (count[level] == 0) return 0;
+    step = stride[level];
+    for (int l = 0; l < level; l++) step -= count[l] * stride[l];
+    return step;
+  endfunction
+
+  function automatic bit [31:0] pack_counts(int count [4]);
+    bit [31:0] word;
+    for (int l = 0; l < 4; l++) word[8*l +: 8] = 8'(count[l]);
+    return word;
+  endfunction
+
+  function automatic void acc_words(acc_spec_t s, output bit [31:0] words [ACC_WORDS]);
+    words[0] = s.fetch_base;
+    words[1] = pack_counts(s.fetch_count);
+    for (int l = 0; l < 4; l++) words[2 + l] = 32'(16'(incremental(s.fetch_count, s.fetch_stride, l)));
+    words[6] = s.drain_base;
+    words[7] = pack_counts(s.drain_count);
+    for (int l = 0; l < 4; l++) words[8 + l] = 32'(16'(incremental(s.drain_count, s.drain_stride, l)));
+    words[12] = {27'b0, s.last, 2'b0, 2'(s.next)};
+  endfunction
+
+  function automatic void exe_words(exe_spec_t s, output bit [31:0] words [EXE_WORDS]);
+    words[0] = pack_counts(s.count);
+    words[1] = 32'(11'(s.in_base));
+    for (int l = 0; l < 4; l++) words[2 + l] = 32'(12'(incremental(s.count, s.in_stride, l)));
+    words[6] = 32'(8'(s.coef_base));
+    words[7] = 0;
+    for (int l = 0; l < 4; l++) words[7][8*l +: 8] = 8'(incremental(s.count, s.coef_stride, l));
+    words[8] = 32'(7'(s.res_base));
+    words[9] = 0;
+    for (int l = 0; l < 4; l++) words[9][8*l +: 8] = 8'(incremental(s.count, s.res_stride, l));
+    words[10] = {4'b0, 2'(s.steer_acc), 2'(s.br_exe), 2'(s.br_cond), 2'(s.br_level), s.in_place,
+                 s.last, 2'(s.next), 8'(s.tiles), 3'b0, s.broadcast, 4'(s.shift)};
+  endfunction
+
+  function automatic acc_spec_t acc_blank();
+    acc_spec_t s;
+    s.fetch_base = 0;
+    s.drain_base = 0;
+    for (int l = 0; l < 4; l++) begin
+      s.fetch_count[l] = 0;
+      s.fetch_stride[l] = 0;
+      s.drain_count[l] = 0;
+      s.drain_stride[l] = 0;
+    end
+    s.next = 0;
+    s.last = 1;
+    return s;
+  endfunction
+
+  function automatic exe_spec_t exe_blank();
+    exe_spec_t s;
+    for (int l = 0; l < 4; l++) begin
+      s.count[l] = 0;
+      s.in_stride[l] = 0;
+      s.coef_stride[l] = 0;
+      s.res_stride[l] = 0;
+    end
+    s.in_base = 0;
+    s.coef_base = 0;
+    s.res_base = 0;
+    s.shift = 0;
+    s.broadcast = 0;
+    s.tiles = 0;
+    s.next = 0;
+    s.last = 1;
+    s.in_place = 0;
+    s.br_level = 0;
+    s.br_cond = 0;
+    s.br_exe = 0;
+    s.steer_acc = 0;
+    return s;
+  endfunction
+
+  // AXI MEMORY STATE
+  // Shared by the memory module, which serves the port, and the bench, which sets it up and
+  // reads its logs.
+  class ssq_mem_state;
+    int ar_ready_pct = 100;
+    int aw_ready_pct = 100;
+    int w_ready_pct = 100;
+    int r_valid_pct = 100;
+    int b_valid_pct = 100;
+    int read_latency_min = 2;
+    int read_latency_max = 2;
+    int write_latency_min = 2;
+    int write_latency_max = 2;
+    bit reads_first = 0;                // writes land only with their response
+    int rresp_error_burst = -1;
+    int rid_error_burst = -1;
+    int bresp_error_burst = -1;
+    int bid_error_burst = -1;
+    ssq_rng rng;
+
+    logic [127:0] store [int unsigned];
+    int read_bursts;
+    int write_bursts;
+    bit [31:0] read_log [$];
+    bit [31:0] write_log [$];
+    logic [127:0] write_data_log [$];
+    longint read_cycles [$];            // cycle of each read burst's first arvalid
+    longint response_cycles [$];        // cycle of each write burst's response
+    int hold_burst = -1;                // read burst whose data waits until hold_until
+    longint hold_until = 0;
+    longint cycle;
+    longint last_valid_cycle;
+    bit core_ready;                     // HSTATUS.CORE_READY seen since the last core reset
+    int errors;
+    string first_error;
+
+    function new();
+      rng = new(1);
+      cycle = 0;
+      errors = 0;
+      last_valid_cycle = 0;
+      clear_logs();
+    endfunction
+
+    function void clear_logs();
+      read_bursts = 0;
+      write_bursts = 0;
+      read_log = {};
+      write_log = {};
+      write_data_log = {};
+      read_cycles = {};
+      response_cycles = {};
+    endfunction
+
+    function void protocol_error(string text);
+      if (errors == 0) first_error = text;
+      errors++;
+      if (errors <= 10) $display("AXI CHECK at %0t: %s", $time, text);
+    endfunction
+
+    function logic [127:0] peek(int unsigned beat);
+      if (store.exists(beat)) return store[beat];
+      return initial_beat(beat);
+    endfunction
+
+    function void poke(int unsigned beat, logic [127:0] data);
+      store[beat] = data;
+    endfunction
+
+    function void commit(bit [31:0] address, logic [127:0] first, logic [127:0] second);
+      store[address >> 4] = first;
+      store[(address >> 4) + 1] = second;
+    endfunction
+  endclass
+
+  // REFERENCE MODEL
+  // Runs one stream in program order from the register state and a memory image. Fetches are
+  // taken at the point where execute consumes them, so a fetch that an unfenced drain overlaps
+  // is reported as a fault of the test, because the engine may read it earlier.
+  class ssq_ref_model;
+    int lanes = 16;
+
+    bit [31:0] ctrl;
+    bit [31:0] acc_reg [4][ACC_WORDS];
+    bit [31:0] exe_reg [4][EXE_WORDS];
+    bit [7:0] coef [256][16];
+    bit coef_known [256][4];
+
+    logic [127:0] image [int unsigned];
+    bit [7:0] unknown [int unsigned];
+
+    int bundles;
+    int steers;
+    int tiles;
+    int saturations;
+    bit [31:0] fetch_log [$];
+    bit [31:0] drain_log [$];
+    logic [127:0] drain_beats [$];
+    bit [7:0] drain_unknown [$];
+    int branch_tests;
+    int steer_reads [$];                // read bursts before each steer
+    int steer_writes [$];               // write bursts posted before each steer
+    bit steer_fenced [$];               // in-place steer with the old fetch loop finished
+    string errors [$];
+
+    // working state
+    typedef struct {
+      int desc;
+      int index [4];
+      bit [31:0] address;
+      bit done;
+    } loop_t;
+
+    bit [11:0] slot [2048];
+    bit slot_known [2048];
+    bit [11:0] result [128][8];
+    bit result_known [128][8];
+    int acc [16];
+    bit acc_known [16];
+    bit sat [16];
+    bit sat_unknown [16];
+    bit dirty [int unsigned];
+    loop_t fetch;
+    loop_t drain;
+    int drain_restart;
+    int bundle_limit = 4000000;
+
+    function new();
+      reset_registers();
+      for (int v = 0; v < 256; v++)
+        for (int k = 0; k < 4; k++) coef_known[v][k] = 0;
+    endfunction
+
+    function void error(string text);
+      if (errors.size() < 8) errors.push_back(text);
+    endfunction
+
+    // REGISTER SHADOW
+    function void reset_registers();
+      ctrl = 0;
+      for (int n = 0; n < 4; n++) begin
+        for (int w = 0; w < ACC_WORDS; w++) acc_reg[n][w] = 0;
+        for (int w = 0; w < EXE_WORDS; w++) exe_reg[n][w] = 0;
+      end
+      foreach (sat[i]) sat[i] = 0;
+    endfunction
+
+    function bit is_mapped(bit [15:0] address);
+      if (address[1:0] != 0) return 0;
+      if (address <= REG_HSTATUS) return 1;
+      if (address >= ACC_BASE && address < ACC_BASE + 16'h100) return address[5:2] < ACC_WORDS;
+      if (address >= EXE_BASE && address < EXE_BASE + 16'h100) return address[5:2] < EXE_WORDS;
+      if (address >= COEF_BASE && address < COEF_BASE + 16'h1000) return 1;
+      return 0;
+    endfunction
+
+    function void write_register(bit [15:0] address, bit [31:0] data);
+      int n;
+      int w;
+      if (address == REG_CTRL) ctrl = data & 32'h0000_0333;
+      else if (address >= ACC_BASE && address < ACC_BASE + 16'h100) begin
+        n = (address - ACC_BASE) >> 6;
+        w = address[5:2];
+        if (w < ACC_WORDS) acc_reg[n][w] = data & acc_mask(w);
+      end else if (address >= EXE_BASE && address < EXE_BASE + 16'h100) begin
+        n = (address - EXE_BASE) >> 6;
+        w = address[5:2];
+        if (w < EXE_WORDS) exe_reg[n][w] = data & exe_mask(w);
+      end else if (address >= COEF_BASE && address < COEF_BASE + 16'h1000) begin
+        n = (address - COEF_BASE) >> 4;
+        w = address[3:2];
+        for (int j = 0; j < 4; j++) coef[n][4*w + j] = data[8*j +: 8];
+        coef_known[n][w] = 1;
+      end
+    endfunction
+
+    // Expected read-back of a read-write register
+    function bit [31:0] read_register(bit [15:0] address);
+      int n;
+      bit [31:0] word;
+      if (address == REG_CTRL) return ctrl;
+      if (address >= ACC_BASE && address < ACC_BASE + 16'h100)
+        return acc_reg[(address - ACC_BASE) >> 6][address[5:2]];
+      if (address >= EXE_BASE && address < EXE_BASE + 16'h100)
+        return exe_reg[(address - EXE_BASE) >> 6][address[5:2]];
+      n = (address - COEF_BASE) >> 4;
+      for (int j = 0; j < 4; j++) word[8*j +: 8] = coef[n][4*address[3:2] + j];
+      return word;
+    endfunction
+
+    // MEMORY
+    function logic [127:0] beat(int unsigned address);
+      if (image.exists(address)) return image[address];
+      return initial_beat(address);
+    endfunction
+
+    // FETCH AND DRAIN LOOPS
+    function bit [31:0] loop_step(int desc, bit is_drain, int level);
+      bit [15:0] raw;
+      raw = acc_reg[desc][(is_drain ? 8 : 2) + level][15:0];
+      if (is_drain) raw[4:0] = 0;
+      else raw[5:0] = 0;
+      return {{16{raw[15]}}, raw};
+    endfunction
+
+    function loop_t loop_begin(int desc, bit is_drain);
+      loop_t state;
+      state.desc = desc;
+      for (int l = 0; l < 4; l++) state.index[l] = 0;
+      state.done = 0;
+      if (is_drain) state.address = {acc_reg[desc][6][31:5], 5'b0};
+      else state.address = {acc_reg[desc][0][31:6], 6'b0};
+      return state;
+    endfunction
+
+    // One tile: one pass of levels 0 and 1. Returns 0 once the chain has ended.
+    function bit next_tile(bit is_drain, output bit [31:0] bursts [$]);
+      loop_t state;
+      bit [31:0] counts;
+      int level;
+      bit more;
+      state = is_drain ? drain : fetch;
+      bursts = {};
+      more = !state.done;
+      while (more) begin
+        counts = acc_reg[state.desc][is_drain ? 7 : 1];
+        bursts.push_back(state.address);
+        level = 0;
+        while (level < 4 && state.index[level] == int'(counts[8*level +: 8])) level++;
+        if (level == 4) begin
+          if (acc_reg[state.desc][12][4]) state.done = 1;
+          else state = loop_begin(acc_reg[state.desc][12][1:0], is_drain);
+          more = 0;
+        end else begin
+          state.index[level]++;
+          for (int l = 0; l < level; l++) state.index[l] = 0;
+          state.address += loop_step(state.desc, is_drain, level);
+          if (level >= 2) more = 0;
+        end
+      end
+      if (is_drain) drain = state;
+      else fetch = state;
+      return bursts.size() > 0;
+    endfunction
+
+    function bit load_tile();
+      bit [31:0] bursts [$];
+      logic [127:0] data;
+      bit [7:0] hidden;
+      int unsigned address;
+      int p;
+      if (!next_tile(0, bursts)) begin
+        error("execute waits for an input tile that the fetch loop never issues");
+        return 0;
+      end
+      if (bursts.size() > 64) begin
+        error($sformatf("fetch tile of %0d bursts", bursts.size()));
+        return 0;
+      end
+      foreach (slot_known[i]) slot_known[i] = 0;
+      foreach (bursts[j]) begin
+        fetch_log.push_back(bursts[j]);
+        for (int b = 0; b < 4; b++) begin
+          address = (bursts[j] >> 4) + b;
+          if (dirty.exists(address))
+            error($sformatf("fetch of %08h overlaps a drain that no in-place steer orders first", address << 4));
+          data = beat(address);
+          hidden = unknown.exists(address) ? unknown[address] : 8'h00;
+          for (int k = 0; k < 8; k++) begin
+            p = 32 * j + 8 * b + k;
+            slot[p] = data[16*k +: 12];
+            slot_known[p] = !hidden[k];
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    function void store_tile();
+      bit [31:0] bursts [$];
+      logic [127:0] data;
+      bit [7:0] hidden;
+      int unsigned address;
+      int word;
+      if (drain_restart >= 0) begin
+        drain = loop_begin(drain_restart, 1);
+        drain_restart = -1;
+      end
+      if (!next_tile(1, bursts)) begin
+        error("result tile with no drain left to take it");
+        return;
+      end
+      if (bursts.size() > 64) begin
+        error($sformatf("drain tile of %0d bursts", bursts.size()));
+        return;
+      end
+      foreach (bursts[j]) begin
+        drain_log.push_back(bursts[j]);
+        for (int b = 0; b < 2; b++) begin
+          word = 2 * j + b;
+          address = (bursts[j] >> 4) + b;
+          data = 0;
+          hidden = 0;
+          for (int k = 0; k < 8; k++) begin
+            data[16*k +: 12] = result[word][k];
+            hidden[k] = !result_known[word][k];
+          end
+          image[address] = data;
+          if (hidden != 0) unknown[address] = hidden;
+          else if (unknown.exists(address)) unknown.delete(address);
+          dirty[address] = 1;
+          drain_beats.push_back(data);
+          drain_unknown.push_back(hidden);
+        end
+      end
+    endfunction
+
+    function void post_steer(int desc, bit in_place);
+      steers++;
+      steer_reads.push_back(fetch_log.size());
+      steer_writes.push_back(drain_log.size());
+      steer_fenced.push_back(in_place && fetch.done);
+      fetch = loop_begin(desc, 0);
+      drain_restart = desc;
+      if (in_place) dirty.delete();
+    endfunction
+
+    // EXECUTE
+    function int round_pixel(int value, int shift);
+      longint v;
+      v = value;
+      if (shift > 0) v = (v + (longint'(1) << (shift - 1))) >>> shift;
+      if (v < 0) return 0;
+      if (v > 4095) return 4095;
+      return int'(v);
+    endfunction
+
+    // Runs one tile of descriptor exe; returns 1 when a branch is taken, with its target
+    function bit run_tile(int exe, output int target);
+      bit [31:0] counts;
+      bit [31:0] control;
+      int count [4];
+      int index [4];
+      int p;
+      int vector;
+      int word;
+      int window_base;
+      int offset;
+      int shift;
+      int br_level;
+      int br_cond;
+      bit broadcast;
+      bit [11:0] window [32];
+      bit window_known [32];
+      int x;
+      int product;
+      int sum;
+      bit product_known;
+      bit flag;
+      bit flag_known;
+      bit at_end;
+      int level;
+      bit [7:0] step8;
+      bit [11:0] step12;
+
+      counts = exe_reg[exe][0];
+      control = exe_reg[exe][10];
+      for (int l = 0; l < 4; l++) begin
+        count[l] = counts[8*l +: 8];
+        index[l] = 0;
+      end
+      p = exe_reg[exe][1][10:0];
+      vector = exe_reg[exe][6][7:0];
+      word = exe_reg[exe][8][6:0];
+      shift = control[3:0];
+      broadcast = control[4];
+      br_level = control[21:20];
+      br_cond = control[23:22];
+      window_base = 0;
+      target = 0;
+      foreach (window_known[k]) window_known[k] = 0;
+      foreach (window[k]) window[k] = 0;
+      tiles++;
+
+      forever begin
+        bundles++;
+        if (bundles > bundle_limit) begin
+          error("stream longer than the model's limit");
+          return 0;
+        end
+
+        // operand window
+        if (index[0] == 0) begin
+          window_base = p & ~1;
+          for (int k = 0; k < 16; k++) begin
+            window[k] = slot[(window_base + k) & 2047];
+            window_known[k] = slot_known[(window_base + k) & 2047];
+          end
+        end else if (index[0] == 1) begin
+          for (int k = 0; k < 16; k++) begin
+            window[16 + k] = slot[(window_base + 16 + k) & 2047];
+            window_known[16 + k] = slot_known[(window_base + 16 + k) & 2047];
+          end
+        end
+        offset = (p - window_base) & 2047;
+
+        // lanes
+        for (int i = 0; i < lanes; i++) begin
+          x = broadcast ? offset : offset + i;
+          if (x >= 32 || (index[0] == 0 && x >= 16)) begin
+            error($sformatf("descriptor %0d: lane %0d leaves the window (P %0d, x %0d, level-0 index %0d)",
+                            exe, i, p, x, index[0]));
+            return 0;
+          end
+          if (!coef_known[vector][i / 4]) begin
+            error($sformatf("descriptor %0d uses coefficient vector %0d, which was never written", exe, vector));
+            return 0;
+          end
+          product = int'(window[x]) * int'($signed(coef[vector][i]));
+          product_known = window_known[x] || coef[vector][i] == 0;
+          if (index[0] == 0 && index[1] == 0) begin
+            acc[i] = product;
+            acc_known[i] = product_known;
+          end else begin
+            sum = acc[i] + product;
+            if (sum > ACC_MAX) begin
+              sum = ACC_MAX;
+              sat[i] = 1;
+              saturations++;
+            end else if (sum < ACC_MIN) begin
+              sum = ACC_MIN;
+              sat[i] = 1;
+              saturations++;
+            end
+            acc[i] = sum;
+            if (!acc_known[i] || !product_known) begin
+              acc_known[i] = 0;
+              sat_unknown[i] = 1;
+            end
+          end
+        end
+
+        // closing bundle
+        if (index[0] == count[0] && index[1] == count[1]) begin
+          for (int i = 0; i < 16; i++) begin
+            if (i < lanes) begin
+              result[(word + i / 8) & 127][i % 8] = 12'(round_pixel(acc[i], shift));
+              result_known[(word + i / 8) & 127][i % 8] = acc_known[i];
+            end else begin
+              result[(word + 1) & 127][i % 8] = 0;
+              result_known[(word + 1) & 127][i % 8] = 1;
+            end
+          end
+        end
+
+        // branch test
+        at_end = 1;
+        for (int l = 0; l < 4; l++) if (index[l] != count[l]) at_end = 0;
+        if (br_cond != 0) begin
+          flag = 1;
+          for (int l = 0; l <= br_level; l++) if (index[l] != count[l]) flag = 0;
+          if (flag) begin
+            branch_tests++;
+            flag = 0;
+            flag_known = 1;
+            if (br_cond == 1) begin
+              for (int i = 0; i < lanes; i++) begin
+                if (sat[i]) flag = 1;
+                if (sat_unknown[i]) flag_known = 0;
+              end
+            end else if (br_cond == 2) begin
+              flag = acc[0] < 0;
+              flag_known = acc_known[0];
+            end else begin
+              error("BR_COND 3 is not defined");
+            end
+            if (!flag_known) error($sformatf("descriptor %0d: branch flag rests on unknown data", exe));
+            foreach (sat[i]) begin
+              sat[i] = 0;
+              sat_unknown[i] = 0;
+            end
+            if (flag) begin
+              if (at_end) begin
+                error($sformatf("descriptor %0d: branch taken on the last bundle of a tile", exe));
+                return 0;
+              end
+              post_steer(control[27:26], 0);
+              target = control[25:24];
+              return 1;
+            end
+          end
+        end
+
+        // loop step
+        level = 0;
+        while (level < 4 && index[level] == count[level]) level++;
+        if (level == 4) return 0;
+        index[level]++;
+        for (int l = 0; l < level; l++) index[l] = 0;
+        step12 = exe_reg[exe][2 + level][11:0];
+        p = (p + int'($signed(step12))) & 2047;
+        step8 = exe_reg[exe][7][8*level +: 8];
+        vector = (vector + int'($signed(step8))) & 255;
+        step8 = exe_reg[exe][9][8*level +: 8];
+        word = (word + int'($signed(step8))) & 127;
+      end
+    endfunction
+
+    // COMPARISON WITH WHAT THE BENCH SAW
+    // Each returns the number of differences and keeps the first few as text in report.
+    string report [$];
+
+    function void note(string text);
+      if (report.size() < 12) report.push_back(text);
+    endfunction
+
+    function int compare_beat(int unsigned address, logic [127:0] seen, logic [127:0] expected, bit [7:0] hidden);
+      int count;
+      count = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (hidden[k]) continue;
+        if (seen[16*k +: 12] !== expected[16*k +: 12]) begin
+          count++;
+          note($sformatf("pixel at %08h: expected %0d, seen %0d", (address << 4) + 2 * k,
+                         expected[16*k +: 12], seen[16*k +: 12]));
+        end
+      end
+      return count;
+    endfunction
+
+    function int compare_writes(bit [31:0] addresses [$], logic [127:0] beats [$]);
+      int count;
+      report = {};
+      if (addresses.size() != drain_log.size()) begin
+        note($sformatf("%0d write bursts, model %0d", addresses.size(), drain_log.size()));
+        return 1;
+      end
+      count = 0;
+      foreach (drain_log[j]) begin
+        if (addresses[j] != drain_log[j]) begin
+          note($sformatf("write burst %0d at %08h, model %08h", j, addresses[j], drain_log[j]));
+          return count + 1;
+        end
+        for (int b = 0; b < 2; b++)
+          count += compare_beat((drain_log[j] >> 4) + b, beats[2*j + b], drain_beats[2*j + b], drain_unknown[2*j + b]);
+      end
+      return count;
+    endfunction
+
+    function int compare_image(logic [127:0] store [int unsigned]);
+      int count;
+      int unsigned address;
+      report = {};
+      count = 0;
+      if (image.first(address)) begin
+        do begin
+          count += compare_beat(address, store.exists(address) ? store[address] : initial_beat(address),
+                                image[address], unknown.exists(address) ? unknown[address] : 8'h00);
+        end while (image.next(address));
+      end
+      if (store.first(address)) begin
+        do begin
+          if (!image.exists(address)) begin
+            count++;
+            note($sformatf("write to %08h that the model does not make", address << 4));
+          end
+        end while (store.next(address));
+      end
+      return count;
+    endfunction
+
+    function int compare_fetches(bit [31:0] reads [$]);
+      report = {};
+      if (reads.size() != fetch_log.size()) begin
+        note($sformatf("%0d read bursts, model %0d", reads.size(), fetch_log.size()));
+        return 1;
+      end
+      foreach (fetch_log[j]) begin
+        if (reads[j] != fetch_log[j]) begin
+          note($sformatf("read burst %0d at %08h, model %08h", j, reads[j], fetch_log[j]));
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // STREAM
+    function void run();
+      int exe;
+      int target;
+      bit carry;
+      bit branched;
+      int guard;
+      bit [31:0] control;
+
+      bundles = 0;
+      steers = 0;
+      tiles = 0;
+      saturations = 0;
+      branch_tests = 0;
+      steer_reads = {};
+      steer_writes = {};
+      steer_fenced = {};
+      fetch_log = {};
+      drain_log = {};
+      drain_beats = {};
+      drain_unknown = {};
+      errors = {};
+      dirty.delete();
+
+      // SAT flags left by an earlier stream are not defined at START
+      foreach (sat[i]) begin
+        sat_unknown[i] = sat[i];
+        sat[i] = 0;
+      end
+      foreach (result_known[w, k]) result_known[w][k] = 0;
+
+      fetch = loop_begin(ctrl[1:0], 0);
+      drain = loop_begin(ctrl[1:0], 1);
+      drain_restart = -1;
+      exe = ctrl[5:4];
+      carry = 0;
+
+      for (guard = 0; guard < 256; guard++) begin
+        control = exe_reg[exe][10];
+        branched = 0;
+        if (control[19]) post_steer(control[27:26], 1);
+        for (int t = 0; t <= int'(control[15:8]); t++) begin
+          if (!load_tile()) return;
+          if (!carry) foreach (result_known[w, k]) result_known[w][k] = 0;
+          carry = 0;
+          if (run_tile(exe, target)) begin
+            branched = 1;
+            break;
+          end
+          if (errors.size() > 0) return;
+          store_tile();
+        end
+        if (errors.size() > 0) return;
+        if (branched) begin
+          exe = target;
+          carry = 1;
+          continue;
+        end
+        if (control[18]) break;
+        exe = control[17:16];
+      end
+      if (guard == 256) error("the execute descriptor chain never reaches LAST");
+      if (!fetch.done) error("the fetch loop has tiles left when execute ends");
+    endfunction
+  endclass
+
+endpackage
