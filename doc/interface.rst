@@ -136,9 +136,9 @@ No burst crosses a 4 KB boundary, because bursts are aligned to their own size.
 ``m_axi_rlast`` is not checked; the manager counts four beats a burst. At most four read
 bursts issued since the last steer, and eight in all, are outstanding, because the
 bursts abandoned by a steer keep their place until their beats arrive. At most four write
-bursts are outstanding. The manager issues at most one read burst every two cycles, one
-write burst every three cycles and one write beat every two cycles, which is several times
-what a 5x5 filter needs. Every ``m_axi_*`` output comes from a
+bursts are outstanding. The manager issues at most one read burst every two cycles and one
+write burst every three cycles, whose two beats may follow each other, which is several
+times what a 5x5 filter needs. Every ``m_axi_*`` output comes from a
 register, and every valid and ready output is low while the core is in reset.
 
 AHB-Lite subordinate (``hclk``)

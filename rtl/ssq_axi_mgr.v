@@ -449,18 +449,21 @@ module ssq_axi_mgr (
   assign axi_error = read_error | write_error;
 
   // CHECKS
+  // An unknown reset counts as asserted, so nothing is judged before reset has acted.
   always @(posedge clk) begin
-    if (read_accept | write_accept) begin
-      assert (!issue_word[0]) else $error("burst request on an odd bank word");
-    end
-    if (read_beat) begin
-      assert (record_count != 4'd0) else $error("read beat with no burst outstanding");
-    end
-    if (response_seen) begin
-      assert (write_count != 3'd0) else $error("write response with no burst outstanding");
-    end
-    if (dout_pending & dout_valid) begin
-      assert (w_free) else $error("result bank data arrived with no room");
+    if (rst_n) begin
+      if (read_accept | write_accept) begin
+        assert (!issue_word[0]) else $error("burst request on an odd bank word");
+      end
+      if (read_beat) begin
+        assert (record_count != 4'd0) else $error("read beat with no burst outstanding");
+      end
+      if (response_seen) begin
+        assert (write_count != 3'd0) else $error("write response with no burst outstanding");
+      end
+      if (dout_pending & dout_valid) begin
+        assert (w_free) else $error("result bank data arrived with no room");
+      end
     end
   end
 

@@ -85,74 +85,134 @@ module ssq_exec_seq #(
 
   // DESCRIPTOR TABLE
   // Only the listed fields are stored. The control word keeps EXE_CTRL bits 27:16, 15:8 and 4:0.
-  reg [4*32-1:0] count_table;
-  reg [4*11-1:0] in_base_table;
-  reg [4*48-1:0] in_step_table;
-  reg [4*8-1:0]  coef_base_table;
-  reg [4*32-1:0] coef_step_table;
-  reg [4*7-1:0]  res_base_table;
-  reg [4*32-1:0] res_step_table;
-  reg [4*25-1:0] control_table;
+  // Every read takes a descriptor's fields through a four-way multiplexer, so no select depends
+  // on a computed bit position.
+  localparam READ_ROW = 195;
+  localparam RUN_ROW = 187;            // what the loops read, without the step bits they ignore
 
   wire [1:0] cfg_desc = cfg_addr[5:4];
-  wire [1:0] cfg_level = cfg_addr[1:0] - 2'd2;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_table <= {4*32{1'b0}};
-      in_base_table <= {4*11{1'b0}};
-      in_step_table <= {4*48{1'b0}};
-      coef_base_table <= {4*8{1'b0}};
-      coef_step_table <= {4*32{1'b0}};
-      res_base_table <= {4*7{1'b0}};
-      res_step_table <= {4*32{1'b0}};
-      control_table <= {4*25{1'b0}};
-    end else if (cfg_we) begin
-      case (cfg_addr[3:0])
-        4'd0:
-          count_table[32*cfg_desc +: 32] <= cfg_wdata;
-        4'd1:
-          in_base_table[11*cfg_desc +: 11] <= cfg_wdata[10:0];
-        4'd2, 4'd3, 4'd4, 4'd5:
-          in_step_table[48*cfg_desc + 12*cfg_level +: 12] <= cfg_wdata[11:0];
-        4'd6:
-          coef_base_table[8*cfg_desc +: 8] <= cfg_wdata[7:0];
-        4'd7:
-          coef_step_table[32*cfg_desc +: 32] <= cfg_wdata;
-        4'd8:
-          res_base_table[7*cfg_desc +: 7] <= cfg_wdata[6:0];
-        4'd9:
-          res_step_table[32*cfg_desc +: 32] <= cfg_wdata;
-        4'd10:
-          control_table[25*cfg_desc +: 25] <= {cfg_wdata[27:16], cfg_wdata[15:8], cfg_wdata[4:0]};
-        default:
-          ;
-      endcase
+  wire [4*READ_ROW-1:0] read_rows;
+  wire [4*RUN_ROW-1:0]  run_rows;
+
+  genvar n;
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_desc
+      reg [31:0] count;
+      reg [10:0] in_base;
+      reg [47:0] in_steps;             // level l at [12l+11:12l]
+      reg [7:0]  coef_base;
+      reg [31:0] coef_steps;
+      reg [6:0]  res_base;
+      reg [31:0] res_steps;
+      reg [24:0] control;
+
+      wire selected = cfg_we & (cfg_desc == n);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= 32'd0;
+          in_base <= 11'd0;
+          in_steps <= 48'd0;
+          coef_base <= 8'd0;
+          coef_steps <= 32'd0;
+          res_base <= 7'd0;
+          res_steps <= 32'd0;
+          control <= 25'd0;
+        end else if (selected) begin
+          case (cfg_addr[3:0])
+            4'd0:
+              count <= cfg_wdata;
+            4'd1:
+              in_base <= cfg_wdata[10:0];
+            4'd2:
+              in_steps[11:0] <= cfg_wdata[11:0];
+            4'd3:
+              in_steps[23:12] <= cfg_wdata[11:0];
+            4'd4:
+              in_steps[35:24] <= cfg_wdata[11:0];
+            4'd5:
+              in_steps[47:36] <= cfg_wdata[11:0];
+            4'd6:
+              coef_base <= cfg_wdata[7:0];
+            4'd7:
+              coef_steps <= cfg_wdata;
+            4'd8:
+              res_base <= cfg_wdata[6:0];
+            4'd9:
+              res_steps <= cfg_wdata;
+            4'd10:
+              control <= {cfg_wdata[27:16], cfg_wdata[15:8], cfg_wdata[4:0]};
+            default:
+              ;
+          endcase
+        end
+      end
+
+      // The pointer wraps at 2,048 and the result word at 128, so the loops drop the steps' top bits
+      assign read_rows[READ_ROW*n +: READ_ROW] = {control, res_steps, res_base, coef_steps, coef_base,
+                                                  in_steps, in_base, count};
+      assign run_rows[RUN_ROW*n +: RUN_ROW] = {control,
+                                               res_steps[30:24], res_steps[22:16], res_steps[14:8], res_steps[6:0],
+                                               res_base, coef_steps, coef_base,
+                                               in_steps[46:36], in_steps[34:24], in_steps[22:12], in_steps[10:0],
+                                               in_base, count};
     end
-  end
+  endgenerate
 
   // Register reads
-  wire [24:0] cfg_control = control_table[25*cfg_desc +: 25];
-  reg  [31:0] read_word;
+  reg  [READ_ROW-1:0] read_row;
+  reg  [31:0]         read_word;
+
+  always @(*) begin
+    case (cfg_desc)
+      2'd0:
+        read_row = read_rows[0 +: READ_ROW];
+      2'd1:
+        read_row = read_rows[READ_ROW +: READ_ROW];
+      2'd2:
+        read_row = read_rows[2*READ_ROW +: READ_ROW];
+      default:
+        read_row = read_rows[3*READ_ROW +: READ_ROW];
+    endcase
+  end
+
+  wire [24:0] read_control;
+  wire [31:0] read_res_steps;
+  wire [6:0]  read_res_base;
+  wire [31:0] read_coef_steps;
+  wire [7:0]  read_coef_base;
+  wire [47:0] read_in_steps;
+  wire [10:0] read_in_base;
+  wire [31:0] read_count;
+
+  assign {read_control, read_res_steps, read_res_base, read_coef_steps, read_coef_base,
+          read_in_steps, read_in_base, read_count} = read_row;
 
   always @(*) begin
     case (cfg_addr[3:0])
       4'd0:
-        read_word = count_table[32*cfg_desc +: 32];
+        read_word = read_count;
       4'd1:
-        read_word = {21'd0, in_base_table[11*cfg_desc +: 11]};
-      4'd2, 4'd3, 4'd4, 4'd5:
-        read_word = {20'd0, in_step_table[48*cfg_desc + 12*cfg_level +: 12]};
+        read_word = {21'd0, read_in_base};
+      4'd2:
+        read_word = {20'd0, read_in_steps[11:0]};
+      4'd3:
+        read_word = {20'd0, read_in_steps[23:12]};
+      4'd4:
+        read_word = {20'd0, read_in_steps[35:24]};
+      4'd5:
+        read_word = {20'd0, read_in_steps[47:36]};
       4'd6:
-        read_word = {24'd0, coef_base_table[8*cfg_desc +: 8]};
+        read_word = {24'd0, read_coef_base};
       4'd7:
-        read_word = coef_step_table[32*cfg_desc +: 32];
+        read_word = read_coef_steps;
       4'd8:
-        read_word = {25'd0, res_base_table[7*cfg_desc +: 7]};
+        read_word = {25'd0, read_res_base};
       4'd9:
-        read_word = res_step_table[32*cfg_desc +: 32];
+        read_word = read_res_steps;
       4'd10:
-        read_word = {4'd0, cfg_control[24:13], cfg_control[12:5], 3'd0, cfg_control[4:0]};
+        read_word = {4'd0, read_control[24:13], read_control[12:5], 3'd0, read_control[4:0]};
       default:
         read_word = 32'd0;
     endcase
@@ -161,16 +221,33 @@ module ssq_exec_seq #(
   assign cfg_rdata = read_word;
 
   // CURRENT DESCRIPTOR
-  reg  [1:0] current;
+  reg  [1:0]         current;
+  reg  [RUN_ROW-1:0] run_row;
 
-  wire [31:0] cur_count = count_table[32*current +: 32];
-  wire [10:0] cur_in_base = in_base_table[11*current +: 11];
-  wire [47:0] cur_in_step = in_step_table[48*current +: 48];
-  wire [7:0]  cur_coef_base = coef_base_table[8*current +: 8];
-  wire [31:0] cur_coef_step = coef_step_table[32*current +: 32];
-  wire [6:0]  cur_res_base = res_base_table[7*current +: 7];
-  wire [31:0] cur_res_step = res_step_table[32*current +: 32];
-  wire [24:0] cur_control = control_table[25*current +: 25];
+  always @(*) begin
+    case (current)
+      2'd0:
+        run_row = run_rows[0 +: RUN_ROW];
+      2'd1:
+        run_row = run_rows[RUN_ROW +: RUN_ROW];
+      2'd2:
+        run_row = run_rows[2*RUN_ROW +: RUN_ROW];
+      default:
+        run_row = run_rows[3*RUN_ROW +: RUN_ROW];
+    endcase
+  end
+
+  wire [24:0] cur_control;
+  wire [27:0] cur_res_steps;           // level l at [7l+6:7l]
+  wire [6:0]  cur_res_base;
+  wire [31:0] cur_coef_steps;
+  wire [7:0]  cur_coef_base;
+  wire [43:0] cur_in_steps;            // level l at [11l+10:11l]
+  wire [10:0] cur_in_base;
+  wire [31:0] cur_count;
+
+  assign {cur_control, cur_res_steps, cur_res_base, cur_coef_steps, cur_coef_base,
+          cur_in_steps, cur_in_base, cur_count} = run_row;
 
   wire [3:0] cur_shift = cur_control[3:0];
   wire       cur_broadcast = cur_control[4];
@@ -353,7 +430,8 @@ module ssq_exec_seq #(
   // TILE CONTROL
   wire in_token = ~in_ready_empty & (in_ready_head[1] == epoch);
   wire in_available = in_held | in_token;
-  wire res_available = res_owned[res_next];
+  wire res_available = res_next ? res_owned[1] : res_owned[0];
+  wire res_held = res_slot ? res_owned[1] : res_owned[0];
   wire waiting = (state == S_WAIT);
   wire tile_start = waiting & in_available & res_available;
 
@@ -365,6 +443,8 @@ module ssq_exec_seq #(
   wire branch_taken = branch_test & branch_flag;
 
   wire tile_post = (state == S_POST) & ~in_free_full & ~out_ready_full;
+  wire [1:0] res_posted = {2{tile_post}} & {res_slot, ~res_slot};
+  wire [1:0] res_returned = {2{~out_free_empty}} & {out_free_head, ~out_free_head};
   wire descriptor_end = (tile_count == cur_tiles);
 
   wire steer_branch = (state == S_BRANCH) & ~steer_full;
@@ -480,12 +560,9 @@ module ssq_exec_seq #(
       end
 
       // Result slots: a returned slot is never the one being posted
+      res_owned <= (res_owned & ~res_posted) | res_returned;
       if (tile_post) begin
-        res_owned[res_slot] <= 1'b0;
         res_next <= ~res_slot;
-      end
-      if (~out_free_empty) begin
-        res_owned[out_free_head] <= 1'b1;
       end
       if (tile_start) begin
         res_slot <= res_next;
@@ -502,28 +579,40 @@ module ssq_exec_seq #(
       if (tile_post & descriptor_end & cur_last) begin
         done <= 1'b1;
       end
-
-      // Checks
-      assert (!issue || active) else $error("bundle issued while the sequencer reads as idle");
-      assert (!(issue && close_last && bundle_close)) else $error("closing bundle issued right after a closing bundle");
-      assert (!(issue && coef_slot)) else $error("bundle issued in a coefficient access slot");
-      assert (!(issue && !cur_broadcast && (sel_base + LANES > 32))) else $error("lane window offset past 31");
-      assert (!(steer && !drained)) else $error("steer posted with bundles in flight");
-      assert (!(tile_post && !drained)) else $error("tile posted before its last write-back");
-      assert (!(in_free_push && in_free_full)) else $error("in_free pushed while full");
-      assert (!(out_ready_push && out_ready_full)) else $error("out_ready pushed while full");
-      assert (!(steer_push && steer_full)) else $error("steer pushed while full");
-      assert (!(tile_post && !res_owned[res_slot])) else $error("result slot posted without being owned");
-      assert (!(~out_free_empty && res_owned[out_free_head] && state != S_IDLE)) else $error("out_free returned an owned slot");
     end
   end
 
   // STEP SELECTION
   // Steps of the level that advances when the next bundle issues, so the loop step is one add
   wire [1:0]  step_level = tile_start ? level_first : level_next;
-  wire [10:0] in_step_select = cur_in_step[12*step_level +: 11];
-  wire [7:0]  coef_step_select = cur_coef_step[8*step_level +: 8];
-  wire [6:0]  res_step_select = cur_res_step[8*step_level +: 7];
+  reg  [10:0] in_step_select;
+  reg  [7:0]  coef_step_select;
+  reg  [6:0]  res_step_select;
+
+  always @(*) begin
+    case (step_level)
+      2'd0: begin
+        in_step_select = cur_in_steps[10:0];
+        coef_step_select = cur_coef_steps[7:0];
+        res_step_select = cur_res_steps[6:0];
+      end
+      2'd1: begin
+        in_step_select = cur_in_steps[21:11];
+        coef_step_select = cur_coef_steps[15:8];
+        res_step_select = cur_res_steps[13:7];
+      end
+      2'd2: begin
+        in_step_select = cur_in_steps[32:22];
+        coef_step_select = cur_coef_steps[23:16];
+        res_step_select = cur_res_steps[20:14];
+      end
+      default: begin
+        in_step_select = cur_in_steps[43:33];
+        coef_step_select = cur_coef_steps[31:24];
+        res_step_select = cur_res_steps[27:21];
+      end
+    endcase
+  end
 
   // LOOP REGISTERS
   always @(posedge clk or negedge rst_n) begin
@@ -750,5 +839,23 @@ module ssq_exec_seq #(
   assign wb_start = wb_first;
   assign wb_slot = res_slot;
   assign wb_word = wb_word_q;
+
+  // CHECKS
+  // Checked only once the reset is seen released, so an unknown reset checks nothing
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!issue || active) else $error("bundle issued while the sequencer reads as idle");
+      assert (!(issue && close_last && bundle_close)) else $error("closing bundle issued right after a closing bundle");
+      assert (!(issue && coef_slot)) else $error("bundle issued in a coefficient access slot");
+      assert (!(issue && !cur_broadcast && (sel_base + LANES > 32))) else $error("lane window offset past 31");
+      assert (!(steer && !drained)) else $error("steer posted with bundles in flight");
+      assert (!(tile_post && !drained)) else $error("tile posted before its last write-back");
+      assert (!(in_free_push && in_free_full)) else $error("in_free pushed while full");
+      assert (!(out_ready_push && out_ready_full)) else $error("out_ready pushed while full");
+      assert (!(steer_push && steer_full)) else $error("steer pushed while full");
+      assert (!(tile_post && !res_held)) else $error("result slot posted without being owned");
+      assert (!((res_returned & res_owned) != 2'b00 && state != S_IDLE)) else $error("out_free returned an owned slot");
+    end
+  end
 
 endmodule

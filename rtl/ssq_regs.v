@@ -108,6 +108,9 @@ module ssq_regs #(
   reg          coef_busy;
   reg  [2:0]   coef_pipe;
 
+  // gates
+  reg          waking;
+
   wire req_seen;
   wire fabric_live;
 
@@ -428,6 +431,17 @@ module ssq_regs #(
     end
   end
 
+  // WAKE-UP EDGE
+  // The access gate stays open from reset to the first edge after it, because rready and bready
+  // are flops behind that gate and must rise with no access to the core.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waking <= 1'b1;
+    end else begin
+      waking <= 1'b0;
+    end
+  end
+
   // OUTPUTS
   assign hs_ack = ack_q;
   assign hs_rdata = rdata_q;
@@ -437,7 +451,7 @@ module ssq_regs #(
 
   assign en_exec = busy | cfg_we_exec_q | coef_busy | exec_active;
   assign en_lane = busy | coef_busy | exec_active;
-  assign en_access = busy | cfg_we_acc_q | access_active;
+  assign en_access = busy | cfg_we_acc_q | access_active | waking;
 
   assign start = start_q;
   assign acc_first = acc_first_q;

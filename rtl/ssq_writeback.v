@@ -73,7 +73,9 @@ module ssq_writeback #(
 
   // A close one cycle after another would drop the upper half of the first.
   always @(posedge clk) begin
-    assert (!(wb_start && second_q)) else $error("ssq_writeback: write-back started during W2");
+    if (rst_n) begin
+      assert (!(wb_start && second_q)) else $error("ssq_writeback: write-back started during W2");
+    end
   end
 
   assign rb_a_en = en_q;

@@ -102,7 +102,9 @@ module ssq_xbar #(
   wire       in_window = (last_x < 6'd32) && (!e3_first || last_x < 6'd16);
 
   always @(posedge clk) begin
-    assert (!e3_valid || in_window) else $error("ssq_xbar: lane select outside the window");
+    if (rst_n) begin
+      assert (!e3_valid || in_window) else $error("ssq_xbar: lane select outside the window");
+    end
   end
 
 endmodule
