@@ -23,7 +23,7 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 include tools/equiv.mk tools/xcheck.mk
 
 .PHONY: all synth synth-modules floorplan scan pdn place stitch cts groute route final gds handoff \
-  congestion-map timing-report check-floorplan check-floorplan-cases picture FORCE
+  congestion-map route-picture timing-report check-floorplan check-floorplan-cases picture FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -142,13 +142,16 @@ picture: $(BUILD)/place.odb
 	env BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-# Use of the routing cells after the final global route, and the routed layout
+# Use of the routing cells after the final global route
 congestion-map: $(BUILD)/reports/congestion.png
 $(BUILD)/reports/congestion.png: $(BUILD)/groute.odb flow/congestion_map.py
 	$(call timed,$(BUILD)/logs/congestion_map.log,$(KLAYOUT) -zz -r flow/congestion_map.py \
 	  -rd layout_def=$(BUILD)/groute.def -rd guides=$(BUILD)/groute.guide -rd lefs="$(MACRO_LEFS)" \
 	  -rd adjustments="$$(cat $(BUILD)/groute.adjustments)" -rd picture=$@)
-	env BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/final.png \
+
+route-picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.odb
+	env BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
 
 # Setup and hold of each mode at both corners on the final layout

@@ -6,6 +6,7 @@ if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
 set netlist $build_dir/synth.v
 set flow_sdc constraints/alwar_ssq_flow.sdc
+set func_sdc constraints/alwar_ssq_func.sdc
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,7 +17,14 @@ set macro_lefs [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lef $cel
 set slow_libs [concat \
   [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
   [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lib ${cell}_slow_1p08V_125C.lib }]]
+set fast_libs [concat \
+  [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
+  [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lib ${cell}_fast_1p32V_m55C.lib }]]
+set typ_libs [concat \
+  [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+  [lmap cell $macro_cells { file join $kit_dir sg13g2_sram lib ${cell}_typ_1p20V_25C.lib }]]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Bus keeper, gate without test enable and latches stay out of every step.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr*}
@@ -68,6 +76,12 @@ set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set core_chains 7                      ;# chains 0 to 6, clk; the last chain takes hclk
+set fabric_chain 7
+set sync_first_stage {*sync*.stage1*}
+set scan_port_buffer sg13g2_buf_1
+set scan_column_width 40.0             ;# serpentine strip width when chains are ordered
+set eco_spare_trees {scan_en test_mode rst_n hresetn u_rst_sync.u_bypass}
 
 # POWER GRID
 set rail_width 0.44
@@ -81,3 +95,34 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set place_density 0.45
 set place_timing_driven 1
+
+# CLOCK TREE
+# The tree is built with six sinks a leaf at most, the ECO regions' limit, everywhere. Leaves of
+# eight split afterwards in the regions hung new buffers on parents up to 400 um away, which
+# slowed those parents and put a port register 0.45 ns after the mean.
+set leaf_size 8                        ;# the library's fanout limit
+set eco_leaf_size 6
+set cluster_size 6
+set eco_leaf_reach 20.0                ;# ring around each ECO region whose leaves keep spare slots
+set eco_parent_reach 150.0             ;# from a full leaf in a region to the net that drives its new half
+set eco_move_reach 40.0                ;# how far a single sink may move to another leaf
+set sram_clock_pins {A_CLK B_CLK}
+set hold_margin 0.1                    ;# ns, for the SRAM inputs, whose hold misses came back after routing
+set setup_margin 0.2                   ;# ns; sign-off prices slow wires at 1.12 times their capacitance
+set cap_margin 20                      ;# percent; a routed SRAM read data net came 35 % over its estimate
+
+# ROUTING
+# Metal2 and Metal3 are held back most, since pin access crowds them and crowding them slows
+# detailed routing. At 0.65, 0.5 and 0.15 above, the access sequencer overflowed by 17 tracks on
+# vertical edges, and 0.55 and 0.45 still left a few tracks in some placements.
+set layer_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.05}
+set overflow_retries 2                 ;# final routes with Metal2 and Metal3 eased by the step below
+set adjustment_step 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20
+set mouth_depth 50.0                   ;# either side of a channel's spine end, for its overflow
+set route_threads 8
+set routed_hold_margin 0.06            ;# after extraction; sign-off read SRAM hold 25 ps below the flow
+set routed_cap_margin 12               ;# percent; sign-off's slow corner takes 1.12 times the extracted capacitance
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+

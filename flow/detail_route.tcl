@@ -1,0 +1,82 @@
+source flow/settings.tcl
+source flow/timing_summary.tcl
+
+# The router's result depends on how its work is cut up, so the thread count is fixed.
+set_thread_count $route_threads
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/groute.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+if {[file exists tools/hooks/estimates.tcl]} { source tools/hooks/estimates.tcl }
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# DETAILED ROUTE
+lassign [split $routing_layers -] bottom_layer top_layer
+proc route_in_detail {} {
+  global report_dir bottom_layer top_layer
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
+route_in_detail
+
+# HOLD ON EXTRACTED WIRES
+# Hold into the SRAMs' write ports lost up to 70 ps from the global route's estimate to the
+# extracted wires, so hold is repaired once more and the nets of new or moved cells are routed
+# again. Hold repair may not shrink cells here, since a buffer shrunk to make room for hold
+# cells broke its capacitance limit on a 1.4 mm wire.
+proc extract_for_timing {} {
+  global rcx_rules build_dir
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/route.spef
+  read_spef $build_dir/route.spef
+}
+extract_for_timing
+set channel [open $report_dir/route_timing.rpt w]
+timing_summary routed $channel
+
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -skip_size_down
+repair_design -cap_margin $routed_cap_margin
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "HOLD ROUND [dict size $touched] nets routed again"
+global_route -end_incremental
+if {[dict size $touched]} { route_in_detail }
+check_antennas -report_file $report_dir/antenna.rpt
+
+# CHECKPOINT
+# Written ahead of extraction, which drops the router's patches.
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+
+# TIMING ON EXTRACTED WIRES
+extract_for_timing
+timing_summary route $channel
+close $channel
+report_checks -path_delay max -group_path_count 3 -digits 3 >> $report_dir/route_timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_dir/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/route_timing.rpt
