@@ -44,6 +44,7 @@ module ssq_axi_mem (
     bit [31:0] address;
     longint due;
     int number;
+    int epoch;
     bit loaded;
     logic [127:0] data [4];
   } read_t;
@@ -61,6 +62,8 @@ module ssq_axi_mem (
   write_t responses [$];
   int read_beat;
   int writes_out;
+  longint ar_new_cycle = -10;
+  longint aw_new_cycle = -10;
 
   // previous cycle, for the stability checks
   logic        last_arvalid, last_arready, last_awvalid, last_awready, last_wvalid, last_wready;
@@ -131,7 +134,17 @@ module ssq_axi_mem (
         state.protocol_error("unknown valid out of reset");
       if (state.core_ready && (rready !== 1'b1 || bready !== 1'b1))
         state.protocol_error($sformatf("rready %b bready %b with HSTATUS.CORE_READY seen high", rready, bready));
-      if (arvalid && !(last_arvalid && !last_arready)) ar_seen = state.cycle;
+      // The manager presents a new read burst at most every two cycles and a write burst every
+      // three.
+      if (arvalid && !(last_arvalid && !last_arready)) begin
+        ar_seen = state.cycle;
+        if (state.cycle - ar_new_cycle < 2) state.protocol_error("read bursts less than two cycles apart");
+        ar_new_cycle = state.cycle;
+      end
+      if (awvalid && !(last_awvalid && !last_awready)) begin
+        if (state.cycle - aw_new_cycle < 3) state.protocol_error("write bursts less than three cycles apart");
+        aw_new_cycle = state.cycle;
+      end
       if (arvalid) begin
         state.last_valid_cycle = state.cycle;
         if (arid != 0) state.protocol_error($sformatf("arid %0d", arid));
@@ -183,15 +196,23 @@ module ssq_axi_mem (
       // READ ADDRESS
       if (arvalid && arready) begin
         read_t r;
+        int recent;
+        state.classify_read(araddr);
         r.address = araddr;
+        r.epoch = state.epoch;
         r.due = state.cycle + state.rng.range(state.read_latency_min, state.read_latency_max);
         r.number = state.read_bursts;
         r.loaded = 0;
         reads.push_back(r);
         state.read_log.push_back(araddr);
         state.read_cycles.push_back(ar_seen);
+        state.read_epoch.push_back(state.epoch);
         state.read_bursts++;
-        if (reads.size() > 4) state.protocol_error($sformatf("%0d read bursts outstanding", reads.size()));
+        recent = 0;
+        foreach (reads[i]) if (reads[i].epoch == state.epoch) recent++;
+        if (reads.size() > 8) state.protocol_error($sformatf("%0d read bursts outstanding", reads.size()));
+        if (state.epoch_exact && recent > 4)
+          state.protocol_error($sformatf("%0d read bursts outstanding since the last steer", recent));
       end
 
       // WRITE ADDRESS AND DATA
@@ -238,7 +259,7 @@ module ssq_axi_mem (
           end
           rvalid <= 1;
           rdata <= reads[0].data[read_beat];
-          rlast <= read_beat == 3;
+          rlast <= state.rlast_noise ? state.rng.chance(50) : read_beat == 3;
           rresp <= (reads[0].number == state.rresp_error_burst && read_beat == 1) ? 2'b10 : 2'b00;
           rid <= (reads[0].number == state.rid_error_burst && read_beat == 2) ? 4'd1 : 4'd0;
         end else begin

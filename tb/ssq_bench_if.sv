@@ -7,6 +7,7 @@ interface ssq_bench_if (
 );
   logic        rst_n = 0;
   logic        hresetn = 0;
+  logic        test_mode = 0;
   logic        hsel = 0;
   logic [15:0] haddr = 0;
   logic [1:0]  htrans = 0;

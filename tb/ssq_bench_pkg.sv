@@ -35,6 +35,8 @@ package ssq_bench_pkg;
     int recovery;
     real start_ns;
     real end_ns;
+    longint start_cycle;
+    longint end_cycle;
   } stream_t;
 
   // TESTS
@@ -190,7 +192,7 @@ package ssq_bench_pkg;
       for (int n = 0; n < 4; n++) begin
         if (!all_descriptors && n != 0 && n != 3) continue;
         for (int w = 0; w < ACC_WORDS; w++)
-          reg_expect(acc_address(n, w), model.acc_reg[n][w], ~acc_open_bits(w));
+          reg_expect(acc_address(n, w), model.acc_reg[n][w]);
         for (int w = 0; w < EXE_WORDS; w++)
           reg_expect(exe_address(n, w), model.exe_reg[n][w]);
       end
@@ -303,6 +305,7 @@ package ssq_bench_pkg;
       memory.bresp_error_burst = -1;
       memory.bid_error_burst = -1;
       memory.hold_burst = -1;
+      memory.rlast_noise = 0;
     endfunction
 
     // STREAM
@@ -322,9 +325,27 @@ package ssq_bench_pkg;
       if (model.ctrl != control) reg_write(REG_CTRL, control);
       predict(name);
       memory.clear_logs();
+      expect_epochs();
       s.start_ns = $realtime;
+      s.start_cycle = memory.cycle;
       reg_write(REG_START, 32'h1);
     endtask
+
+    // The memory tells each steer's restarted fetch by its first address, unless an earlier read
+    // of the stream may have used that address.
+    function void expect_epochs();
+      bit earlier [bit [31:0]];
+      int read;
+      int dropped;
+      memory.epoch_first = model.steer_first;
+      read = 0;
+      dropped = 0;
+      foreach (model.steer_first[k]) begin
+        for (; read < model.steer_reads[k]; read++) earlier[model.fetch_log[read]] = 1;
+        for (; dropped < model.steer_abandoned[k]; dropped++) earlier[model.abandoned[dropped]] = 1;
+        if (earlier.exists(model.steer_first[k])) memory.epoch_exact = 0;
+      end
+    endfunction
 
     task wait_stream(input string name, input bit use_irq, inout stream_t s);
       bit [31:0] status;
@@ -347,9 +368,10 @@ package ssq_bench_pkg;
         end
       end
       s.end_ns = $realtime;
+      s.end_cycle = memory.cycle;
     endtask
 
-    task finish_stream(input string name, input bit axi_error, input bit check_fetch, inout stream_t s);
+    task finish_stream(input string name, input bit axi_error, inout stream_t s);
       bit [31:0] status;
       reg_read(REG_STATUS, status);
       if (status[2:0] != {axi_error, 2'b10})
@@ -365,14 +387,20 @@ package ssq_bench_pkg;
       if (s.bundles != model.bundles) fail($sformatf("%s: BUNDLES %0d, model %0d", name, s.bundles, model.bundles));
       if (s.steers != model.steers) fail($sformatf("%s: STEERS %0d, model %0d", name, s.steers, model.steers));
       if (s.cycles < s.bundles) fail($sformatf("%s: CYCLES %0d below BUNDLES %0d", name, s.cycles, s.bundles));
+      if (s.cycles > s.end_cycle - s.start_cycle)
+        fail($sformatf("%s: CYCLES %0d, but the stream fits in %0d cycles", name, s.cycles, s.end_cycle - s.start_cycle));
+      if (memory.read_cycles.size() > 0 && memory.response_cycles.size() > 0 &&
+          s.cycles < memory.response_cycles[$] - memory.read_cycles[0])
+        fail($sformatf("%s: CYCLES %0d, but the AXI traffic took %0d cycles", name, s.cycles,
+                       memory.response_cycles[$] - memory.read_cycles[0]));
       if (model.steers == 0 && s.recovery != 0) fail($sformatf("%s: RECOVERY %0d with no steer", name, s.recovery));
       check_writes(name);
       check_image(name);
-      check_restarts(name);
-      if (check_fetch && model.steers == 0) check_fetches(name);
-      $display("bench: %s: %0d bundles in %0d cycles (%0.1f%%), %0d steers, recovery %0d, %0d reads, %0d writes",
+      check_restarts(name, s);
+      check_fetches(name);
+      $display("bench: %s: %0d bundles in %0d cycles (%0.1f%%), %0d steers, recovery %0d, %0d reads, %0d writes%s",
                name, s.bundles, s.cycles, 100.0 * s.bundles / s.cycles, s.steers, s.recovery,
-               memory.read_bursts, memory.write_bursts);
+               memory.read_bursts, memory.write_bursts, memory.epoch_exact ? "" : ", reads not told apart by steer");
     endtask
 
     task clear_done(input bit irq_expected);
@@ -391,7 +419,7 @@ package ssq_bench_pkg;
     task run_stream(input string name, input int acc_first, input int exe_first, output stream_t s);
       start_stream(name, acc_first, exe_first, 1, 0, s);
       wait_stream(name, 1, s);
-      finish_stream(name, 0, 1, s);
+      finish_stream(name, 0, s);
       clear_done(1);
     endtask
 
@@ -410,29 +438,88 @@ package ssq_bench_pkg;
       judge(name, "memory image", model.compare_image(memory.store));
     endfunction
 
-    // After an in-place steer the restarted fetch must wait for the response of every write
-    // posted before it, and with arready high it follows the last response within six cycles.
-    function void check_restarts(string name);
-      int read;
+    // After an in-place steer the restarted fetch waits for the response of every write posted
+    // before it, and with arready high follows the later of that response and the steer within
+    // six cycles. RECOVERY dates the last steer.
+    function void check_restarts(string name, stream_t s);
+      int first;
       int write;
-      longint gap;
-      foreach (model.steer_fenced[k]) begin
-        if (!model.steer_fenced[k] || model.steer_writes[k] == 0) continue;
-        read = model.steer_reads[k];
+      longint read_cycle;
+      longint posted;
+      longint ready;
+      if (!memory.epoch_exact || model.steers == 0) return;
+      foreach (model.steer_first[k]) begin
+        first = -1;
+        foreach (memory.read_epoch[j]) begin
+          if (memory.read_epoch[j] > k) begin
+            first = j;
+            break;
+          end
+        end
+        if (first < 0) fail($sformatf("%s: no restarted fetch after steer %0d", name, k));
+        read_cycle = memory.read_cycles[first];
+        posted = -1;
+        if (k == model.steers - 1 && memory.read_epoch[first] == model.steers) begin
+          if (s.recovery < 1) fail($sformatf("%s: RECOVERY %0d after a steer", name, s.recovery));
+          posted = read_cycle - s.recovery;
+        end
+        if (!model.steer_in_place[k] || model.steer_writes[k] == 0) begin
+          if (posted >= 0 && memory.ar_ready_pct == 100 && s.recovery > 6)
+            fail($sformatf("%s: RECOVERY %0d with no write to drain, limit 6", name, s.recovery));
+          continue;
+        end
         write = model.steer_writes[k] - 1;
-        if (read >= memory.read_cycles.size() || write >= memory.response_cycles.size()) continue;
-        gap = memory.read_cycles[read] - memory.response_cycles[write];
-        if (gap <= 0)
-          fail($sformatf("%s: restarted read %0d at cycle %0d before the response of write %0d at cycle %0d",
-                         name, read, memory.read_cycles[read], write, memory.response_cycles[write]));
-        if (memory.ar_ready_pct == 100 && gap > 6)
-          fail($sformatf("%s: restarted read %0d cycles after the last write response, limit 6", name, gap));
-        $display("bench: %s: in-place restart %0d cycles after the last write response", name, gap);
+        if (write >= memory.response_cycles.size() || read_cycle <= memory.response_cycles[write])
+          fail($sformatf("%s: restarted read %0d at cycle %0d before the response of write %0d", name, first,
+                         read_cycle, write));
+        ready = memory.response_cycles[write];
+        if (posted > ready) ready = posted;
+        if (memory.ar_ready_pct == 100 && (posted >= 0 || model.steer_after_tile[k]) && read_cycle - ready > 6)
+          fail($sformatf("%s: restarted read %0d cycles after the last write response and the steer, limit 6",
+                         name, read_cycle - ready));
+        $display("bench: %s: in-place restart %0d cycles after the last write response", name,
+                 read_cycle - memory.response_cycles[write]);
       end
     endfunction
 
+    // Each epoch reads the model's bursts in order. Before a steer the engine may have read up to
+    // two tiles further, which the steer drops.
     function void check_fetches(string name);
-      judge(name, "read bursts", model.compare_fetches(memory.read_log));
+      int read;
+      int model_read;
+      int model_end;
+      int dropped;
+      int dropped_end;
+      model.report = {};
+      if (!memory.epoch_exact) return;
+      read = 0;
+      model_read = 0;
+      dropped = 0;
+      for (int e = 0; e <= model.steers; e++) begin
+        model_end = (e < model.steers) ? model.steer_reads[e] : model.fetch_log.size();
+        dropped_end = (e < model.steers) ? model.steer_abandoned[e] : dropped;
+        for (; read < memory.read_log.size() && memory.read_epoch[read] == e; read++) begin
+          if (model_read < model_end) begin
+            if (memory.read_log[read] != model.fetch_log[model_read])
+              model.note($sformatf("read burst %0d at %08h, model %08h", read, memory.read_log[read],
+                                   model.fetch_log[model_read]));
+            model_read++;
+          end else if (dropped < dropped_end) begin
+            if (memory.read_log[read] != model.abandoned[dropped])
+              model.note($sformatf("read burst %0d at %08h ahead of steer %0d, model %08h", read,
+                                   memory.read_log[read], e, model.abandoned[dropped]));
+            dropped++;
+          end else begin
+            model.note($sformatf("read burst %0d at %08h beyond the model's fetch", read, memory.read_log[read]));
+          end
+        end
+        if (model_read < model_end)
+          model.note($sformatf("%0d read bursts missing before steer %0d", model_end - model_read, e));
+        model_read = model_end;
+        dropped = dropped_end;
+      end
+      if (read < memory.read_log.size()) model.note($sformatf("read burst %0d after the last epoch", read));
+      judge(name, "read bursts", model.report.size());
     endfunction
 
     task expect_quiet(input string name, input real ns);
@@ -521,7 +608,7 @@ package ssq_bench_pkg;
       write_binomial_set(32, 0);
       start_stream("workload", 0, 0, 1, 0, s);
       wait_stream("workload", 1, s);
-      finish_stream("workload", 0, 1, s);
+      finish_stream("workload", 0, s);
       clear_done(1);
       pct = 100.0 * s.bundles / s.cycles;
       $display("FIGURE workload_start_ns %0d", longint'(s.start_ns));
@@ -621,7 +708,7 @@ package ssq_bench_pkg;
       // steer finds in_ready full, no write in flight and arready high.
       start_stream("branch in_ready full", 0, 0, 1, 0, s);
       wait_stream("branch in_ready full", 1, s);
-      finish_stream("branch in_ready full", 0, 0, s);
+      finish_stream("branch in_ready full", 0, s);
       clear_done(1);
       if (model.steers != 1 || model.bundles != 12 * 25 + 2 * 45) fail("branch case did not branch where intended");
       if (s.recovery < 1 || s.recovery > 6) fail($sformatf("RECOVERY %0d, expected 1 to 6", s.recovery));
@@ -667,10 +754,54 @@ package ssq_bench_pkg;
 
       start_stream("branch on saturation", 2, 2, 1, 0, s);
       wait_stream("branch on saturation", 1, s);
-      finish_stream("branch on saturation", 0, 0, s);
+      finish_stream("branch on saturation", 0, s);
       clear_done(1);
       if (model.steers != 1 || model.bundles != 2 * 350 + 7 * 25 + 2 * 126)
         fail($sformatf("saturation case did not branch where intended (%0d bundles)", model.bundles));
+
+      // Third case: BR_LEVEL 3 tests only at the end of each tile, and tile 1 branches on its last
+      // bundle, so it posts no tokens and is never drained.
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      for (int t = 0; t < 3; t++)
+        for (int r = 0; r < 2; r++)
+          for (int g = 0; g < 7; g++)
+            poke_pixel(IN_D + 32'h8000 + t * 2048 + 2 * (r * 128 + g * 16), (t == 1 && r == 1 && g == 6) ? 555 : 0);
+      e = branch_geometry(100, 6);
+      e.tiles = 2;
+      e.br_cond = 2;
+      e.br_level = 3;
+      e.br_exe = 1;
+      e.steer_acc = 1;
+      write_exe(0, e);
+      write_acc(0, tile_run(IN_D + 32'h8000, 32, 3, OUT_A + 32'h8000, 14));
+      run_stream("branch at the end of a tile", 0, 0, s);
+      if (model.steers != 1 || model.bundles != 2 * 350 + 2 * 45 || model.drain_log.size() != 3 * 14)
+        fail("tile-end branch case did not branch where intended");
+
+      // Fourth case: short 1x1 tiles under heavy write stalls, so result tiles of the old epoch
+      // still wait to drain when tile 4 branches.
+      set_memory(100, 15, 20, 100, 70, 2, 2, 2, 12, 0);
+      foreach (c[i]) c[i] = 8'(rng.range(1, 20));
+      c[0] = 8'hFF;
+      write_vector(90, c);
+      for (int t = 0; t < 6; t++)
+        for (int g = 0; g < 8; g++)
+          poke_pixel(IN_C + 32'h8000 + t * 512 + 32 * g, (t == 4 && g == 5) ? 9 : 0);
+      e = exe_blank();
+      e.count = '{0, 0, 7, 0};
+      e.in_stride = '{0, 0, 16, 0};
+      e.coef_base = 90;
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 4;
+      e.tiles = 5;
+      e.br_cond = 2;
+      e.br_exe = 1;
+      e.steer_acc = 1;
+      write_exe(0, e);
+      write_acc(0, tile_run(IN_C + 32'h8000, 8, 6, OUT_C + 32'h8000, 8));
+      run_stream("branch with the drain behind", 0, 0, s);
+      if (model.steers != 1 || model.bundles != 4 * 8 + 6 + 2 * 45)
+        fail("drain-behind case did not branch where intended");
     endtask
 
     // IN-PLACE
@@ -776,21 +907,27 @@ package ssq_bench_pkg;
       reg_read(REG_STATUS, status);
       if (!status[2]) fail($sformatf("irq high but STATUS %08h has no AXI_ERR", status));
       wait_stream("axi errors", 0, s);
-      finish_stream("axi errors", 1, 1, s);
+      finish_stream("axi errors", 1, s);
       if (bus.irq !== 1'b1) fail("irq low with AXI_ERR and IRQ_ERR_EN");
       reg_write(REG_STATUS, 32'h4);
       reg_expect(REG_STATUS, 32'h2, 32'h7);
       repeat (6) @(posedge bus.hclk);
       if (bus.irq !== 1'b0) fail("irq high with DONE set but IRQ_DONE_EN clear");
-      reg_write(REG_STATUS, 32'h2);
 
-      // ID errors on both channels, with only IRQ_DONE_EN
+      // ID errors on both channels, with only IRQ_DONE_EN. START leaves DONE set, so irq stays
+      // high until DONE is cleared while BUSY.
       set_memory(50, 70, 40, 60, 50, 3, 18, 5, 30, 0);
       memory.rid_error_burst = 7;
       memory.bid_error_burst = 2;
+      memory.rlast_noise = 1;
       start_stream("axi id errors", 0, 0, 1, 0, s);
+      reg_expect(REG_STATUS, 32'h3, 32'h3);
+      reg_write(REG_STATUS, 32'h2);
+      reg_expect(REG_STATUS, 32'h1, 32'h3);
+      repeat (4) @(posedge bus.hclk);
+      if (bus.irq !== 1'b0) fail("irq high with DONE cleared while BUSY");
       wait_stream("axi id errors", 1, s);
-      finish_stream("axi id errors", 1, 1, s);
+      finish_stream("axi id errors", 1, s);
       clear_done(1);
 
       // No error: AXI_ERR stays clear under heavy stalls
@@ -853,11 +990,10 @@ package ssq_bench_pkg;
       reg_expect(REG_CTRL, 32'h0000_0121);
       check_registers(1);
 
-      // read-only registers ignore writes
-      ahb_single(op(REG_ID, 1, 32'h0), r);
-      ahb_single(op(REG_CYCLES, 1, 32'hFFFF), r);
-      reg_expect(REG_ID, {16'h5351, 8'h01, 8'(lanes)});
-      reg_expect(REG_CYCLES, 32'h0);
+      // START without bit 0 starts nothing
+      reg_write(REG_START, 32'hFFFF_FFFE);
+      reg_expect(REG_STATUS, 32'h0);
+      expect_quiet("START without bit 0", 2000.0);
 
       // HSTATUS, IDLE and BUSY, an unselected transfer and a held bus
       ops = {op(REG_HSTATUS, 0), op(REG_HSTATUS, 0), op(REG_CTRL, 1, 32'h0000_0330, 2, 2'b00),
@@ -949,7 +1085,7 @@ package ssq_bench_pkg;
       if (value != model.read_register(coef_address(32, 1))) fail("set 1 reads back wrong during the stream");
       reg_expect(REG_STATUS, 32'h1, 32'h7);
       wait_stream("coefficients during a stream", 1, s);
-      finish_stream("coefficients during a stream", 0, 1, s);
+      finish_stream("coefficients during a stream", 0, s);
       clear_done(1);
       for (int tap = 0; tap < 25; tap++)
         for (int k = 0; k < 4; k++)
@@ -962,6 +1098,22 @@ package ssq_bench_pkg;
       // the descriptors refused while BUSY still hold their values
       check_registers(0);
       reg_expect(REG_CTRL, ctrl_word(1, 1, 1, 0));
+
+      // read-only registers answer OKAY and keep their values
+      ops = {op(REG_ID, 1, 32'h0), op(REG_CYCLES, 1, ~s.cycles), op(REG_BUNDLES, 1, ~s.bundles),
+             op(REG_STEERS, 1, 32'hFFFF_FFFF), op(REG_RECOVERY, 1, 32'hFFFF_FFFF), op(REG_HSTATUS, 1, 32'h0),
+             op(REG_STATUS, 1, 32'h1)};
+      ahb_run(ops, results);
+      foreach (results[i]) if (results[i].error) fail($sformatf("write %0d to a read-only register got ERROR", i));
+      if (results[5].waits != 0) fail("HSTATUS write waited");
+      reg_expect(REG_ID, {16'h5351, 8'h01, 8'(lanes)});
+      reg_expect(REG_CYCLES, s.cycles);
+      reg_expect(REG_BUNDLES, s.bundles);
+      reg_expect(REG_STEERS, 32'h0);
+      reg_expect(REG_RECOVERY, 32'h0);
+      reg_expect(REG_HSTATUS, 32'h1);
+      reg_expect(REG_STATUS, 32'h0);
+      expect_quiet("write to STATUS bit 0", 1000.0);
 
       // STATUS: BUSY is read-only, DONE and AXI_ERR clear on one
       reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -995,10 +1147,13 @@ package ssq_bench_pkg;
       if (bus.axi_active !== 1'b0)
         fail($sformatf("%s: AXI valid or ready high in core reset", name));
 
-      // release between hclk edges and poll HSTATUS from the first edge after it
+      // Release between hclk edges. A coefficient write in the first cycle after it comes before
+      // CORE_READY, so it gets ERROR and has no effect. Then poll HSTATUS.
       @(posedge bus.hclk);
       #6.1;
       bus.rst_n = 1;
+      ahb_single(op(coef_address(48, 3), 1, ~model.read_register(coef_address(48, 3))), r);
+      if (!r.error) fail($sformatf("%s: coefficient write in the first cycle after release got OKAY", name));
       polls = 0;
       forever begin
         ops = {op(REG_HSTATUS, 0)};
@@ -1015,6 +1170,7 @@ package ssq_bench_pkg;
       ahb_run(ops, results);
       if (results[0].error || results[0].data != 0) fail($sformatf("%s: CTRL access after CORE_READY: error %0d data %08h", name, results[0].error, results[0].data));
       if (results[1].error || results[1].data != 0) fail($sformatf("%s: STATUS %08h after core reset", name, results[1].data));
+      reg_expect(coef_address(48, 3), model.read_register(coef_address(48, 3)));
     endtask
 
     task check_reset_values(input bit all_descriptors);
@@ -1042,6 +1198,16 @@ package ssq_bench_pkg;
       if (ahb_writes % 2 != 1) fail("reset case wants an odd write count");
       core_reset_begin();
       repeat (10) @(posedge bus.clk);
+
+      // a fabric reset inside the core's: a core read in the first cycle after it gets ERROR
+      fabric_reset_begin();
+      repeat (2) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
+      ahb_single(op(REG_CTRL, 0), r);
+      if (!r.error || r.waits < 2)
+        fail($sformatf("core read in the first cycle after fabric reset, core in reset: error %0d after %0d wait states",
+                       r.error, r.waits));
       core_reset_end("idle reset after odd writes");
       check_reset_values(1);
       expect_quiet("idle reset after odd writes", 2000.0);
@@ -1122,6 +1288,55 @@ package ssq_bench_pkg;
       write_exe(0, three_by_three(40, 2));
       write_acc(0, tile_run(IN_B, 64, 2, OUT_B, 64));
       run_stream("stream after core reset", 0, 0, s);
+
+      // rst_n falls at each point of a coefficient write's handshake. A write still waiting then
+      // ends with ERROR, and lands at most once.
+      reg_write(coef_address(250, 0), 32'h1357_9BDF);
+      for (int delay = 0; delay < 250; delay += 9) begin
+        bit [31:0] old_word;
+        bit [31:0] new_word;
+        bit [31:0] value;
+        real fall_ns;
+        real end_ns;
+        bit waiting;
+        old_word = model.read_register(coef_address(250, 0));
+        new_word = old_word + 32'h0102_0304;
+        fork
+          ahb_single(op(coef_address(250, 0), 1, new_word), r);
+          begin
+            #(delay + 0.7);
+            fall_ns = $realtime;
+            waiting = bus.hreadyout === 1'b0;
+            bus.rst_n = 0;
+          end
+        join
+        end_ns = $realtime - 1.0;
+        model.reset_registers();
+        ahb_writes = 0;
+        if (waiting && !r.error)
+          fail($sformatf("write waiting when the core entered reset %0.1f ns after it began ended OKAY", delay + 0.7));
+        if (fall_ns > end_ns + 0.5 && r.error)
+          fail($sformatf("write that ended before the core reset (%0.1f ns) got ERROR", delay + 0.7));
+        core_reset_end($sformatf("core reset %0d ns into a write", delay));
+        reg_read(coef_address(250, 0), value);
+        if (value != new_word && (value != old_word || !r.error))
+          fail($sformatf("coefficient reads %08h after a write cut by core reset at %0d ns (old %08h, new %08h, %s)",
+                         value, delay, old_word, new_word, r.error ? "ERROR" : "OKAY"));
+        model.write_register(coef_address(250, 0), value);
+      end
+      check_registers(0);
+
+      // In test mode the core reset bypasses its synchronizer.
+      bus.test_mode = 1;
+      core_reset_begin();
+      repeat (2) @(posedge bus.clk);
+      #0.5;
+      if (bus.axi_active !== 1'b0) fail("AXI valid or ready high in core reset under test mode");
+      core_reset_end("core reset in test mode");
+      write_exe(0, three_by_three(40, 1));
+      write_acc(0, tile_run(IN_C, 64, 1, OUT_C, 64));
+      run_stream("stream in test mode", 0, 0, s);
+      bus.test_mode = 0;
     endtask
 
     // FABRIC RESET ALONE
@@ -1135,6 +1350,8 @@ package ssq_bench_pkg;
 
     task test_reset_fabric();
       stream_t s;
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
       ahb_result_t r;
       bit [31:0] old_value;
       bit [31:0] value;
@@ -1155,6 +1372,7 @@ package ssq_bench_pkg;
       bus.hresetn = 1;
       ahb_single(op(coef_address(200, 0), 1, 32'h0102_0304), r);
       if (r.error) fail("write in the first cycle after fabric reset got ERROR");
+      if (r.waits < 2) fail($sformatf("write in the first cycle after fabric reset took %0d wait states", r.waits));
       model.write_register(coef_address(200, 0), 32'h0102_0304);
       reg_expect(coef_address(200, 0), 32'h0102_0304);
       reg_expect(REG_STATUS, 32'h1, 32'h7);
@@ -1190,17 +1408,25 @@ package ssq_bench_pkg;
 
       // the stream goes on and completes
       wait_stream("stream across fabric reset", 1, s);
-      finish_stream("stream across fabric reset", 0, 1, s);
+      finish_stream("stream across fabric reset", 0, s);
       check_registers(0);
 
-      // bus.irq falls in fabric reset and comes back with DONE still set
+      // bus.irq falls in fabric reset and comes back with DONE still set. HSTATUS reads 0 for
+      // the two cycles that its synchronizers take after release.
       if (bus.irq !== 1'b1) fail("irq low with DONE and IRQ_DONE_EN");
       fabric_reset_begin();
       repeat (4) @(posedge bus.hclk);
       #1.0;
       bus.hresetn = 1;
-      ahb_single(op(REG_HSTATUS, 0), r);
-      if (r.error || r.waits != 0 || r.data[0] != 1) fail($sformatf("HSTATUS %08h in the first cycle after fabric reset", r.data));
+      ops = {op(REG_HSTATUS, 0), op(REG_HSTATUS, 0), op(REG_HSTATUS, 0), op(REG_HSTATUS, 0)};
+      ahb_run(ops, results);
+      foreach (results[i])
+        if (results[i].error || results[i].waits != 0) fail($sformatf("HSTATUS read %0d after fabric reset waited or failed", i));
+      if (results[0].data != 0 || results[1].data != 0)
+        fail($sformatf("HSTATUS %08h and %08h in the first two cycles after fabric reset", results[0].data, results[1].data));
+      if (results[2].data[0] != 1 || results[3].data != 32'h3)
+        fail($sformatf("HSTATUS %08h and %08h in the third and fourth cycles after fabric reset", results[2].data,
+                       results[3].data));
       repeat (6) @(posedge bus.hclk);
       if (bus.irq !== 1'b1) fail("irq does not return after fabric reset with DONE set");
       clear_done(1);
@@ -1214,11 +1440,48 @@ package ssq_bench_pkg;
         bus.hresetn = 1;
         ahb_single(op(REG_CTRL, 1, ctrl_word(0, 0, 1, parity)), r);
         if (r.error) fail("CTRL write in the first cycle after fabric reset got ERROR");
+        if (r.waits < 2) fail($sformatf("CTRL write in the first cycle after fabric reset took %0d wait states", r.waits));
         model.write_register(REG_CTRL, ctrl_word(0, 0, 1, parity));
         ahb_writes++;
         check_registers(0);
         expect_quiet("fabric reset while idle", 1000.0);
       end
+
+      // hresetn falls at each point of a waiting transfer's handshake and is held for the
+      // shortest time. The core completes the transfer and its response is dropped, and the
+      // transfer in the first cycle after release gets its own response.
+      reg_write(coef_address(251, 1), 32'h2468_ACE0);
+      reg_write(coef_address(252, 2), 32'h1122_3344);
+      for (int delay = 0; delay < 250; delay += 9) begin
+        bit [31:0] old_word;
+        bit [31:0] new_word;
+        bit write;
+        write = (delay / 9) % 2;
+        old_word = model.read_register(coef_address(251, 1));
+        new_word = old_word ^ 32'h0F0F_00FF;
+        fork
+          ahb_single(op(write ? coef_address(251, 1) : coef_address(252, 2), write, new_word), r);
+          begin
+            #(delay + 0.7);
+            fabric_reset_begin();
+          end
+        join
+        repeat (2) @(posedge bus.hclk);
+        #1.0;
+        bus.hresetn = 1;
+        ops = {op(coef_address(252, 2), 0), op(coef_address(251, 1), 0), op(REG_CTRL, 0)};
+        ahb_run(ops, results);
+        if (results[0].error || results[0].data != model.read_register(coef_address(252, 2)))
+          fail($sformatf("read after a fabric reset %0d ns into a %s: %s %08h", delay, write ? "write" : "read",
+                         results[0].error ? "ERROR" : "OKAY", results[0].data));
+        if (results[1].error || (results[1].data != old_word && !(write && results[1].data == new_word)))
+          fail($sformatf("coefficient reads %08h after a fabric reset %0d ns into a %s (old %08h)", results[1].data,
+                         delay, write ? "write" : "read", old_word));
+        if (results[2].error || results[2].data != model.ctrl)
+          fail($sformatf("CTRL reads %08h after a fabric reset %0d ns into a transfer", results[2].data, delay));
+        model.write_register(coef_address(251, 1), results[1].data);
+      end
+      check_registers(0);
 
       // a stream after all that
       write_exe(0, three_by_three(40, 2));
@@ -1327,7 +1590,8 @@ package ssq_bench_pkg;
       expected = '{256, 128, 0, 0};
       for (int g = 0; g < 4; g++) check_lane_group(OUT_A + 64, g, expected[g], "shift 15");
 
-      // broadcast: every lane takes the same pixel with its own coefficients, from odd P
+      // broadcast: every lane takes the same pixel with its own coefficients, from odd P. No lane
+      // saturates, so a branch on SAT would only follow from flags that START failed to clear.
       write_random_vectors(20, 9, -30, 90);
       e = exe_blank();
       e.count = '{2, 2, 7, 1};
@@ -1336,8 +1600,10 @@ package ssq_bench_pkg;
       e.coef_base = 20;
       e.coef_stride = '{1, 3, 0, 0};
       e.res_stride = '{0, 0, 2, 16};
-      e.shift = 6;
+      e.shift = 10;
       e.broadcast = 1;
+      e.br_cond = 1;
+      e.br_level = 1;
       write_exe(1, e);
       write_acc(1, tile_run(IN_B, 16, 1, OUT_B, 16));
       run_stream("broadcast", 1, 1, s);
@@ -1365,6 +1631,43 @@ package ssq_bench_pkg;
       if (pct > 50.5 || pct < 40.0)
         fail($sformatf("1x1 kernel issues in %0.2f%% of cycles, expected near 50%%", pct));
 
+      // The same kernel under write stalls: execute comes back to each result slot while the
+      // drain of that slot lags far behind.
+      set_memory(100, 25, 25, 100, 60, 2, 2, 2, 20, 0);
+      e.res_stride = '{0, 0, 2, 16};
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_C, 4, 6, OUT_C + 32'h8000, 64));
+      run_stream("1x1 kernel under write stalls", 2, 2, s);
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+
+      // Rounding at every shift: two taps on random pixels, with coefficients that keep most
+      // results inside 0 to 4,095.
+      fill_pixels(IN_A + 32'h1_0000, 4 * 256, 0, 4095);
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int n = 0; n < 4; n++) begin
+          int shift;
+          shift = 4 * pass + n;
+          for (int v = 0; v < 2; v++) begin
+            foreach (c[i]) c[i] = 8'(rng.range(shift == 0 ? 0 : 1, shift > 8 ? 127 : (shift == 0 ? 1 : 1 << (shift - 1))));
+            write_vector(112 + 2 * n + v, c);
+          end
+          e = exe_blank();
+          e.count = '{1, 0, 7, 0};
+          e.in_base = 2 * rng.range(0, 7);
+          e.in_stride = '{1, 0, 16, 0};
+          e.coef_base = 112 + 2 * n;
+          e.coef_stride = '{1, 0, 0, 0};
+          e.res_stride = '{0, 0, 2, 0};
+          e.shift = shift;
+          e.next = (n + 1) % 4;
+          e.last = n == 3;
+          write_exe(n, e);
+        end
+        a = tile_run(IN_A + 32'h1_0000, 8, 4, OUT_A + 32'h1_0000 + 32'h1000 * pass, 8);
+        write_acc(0, a);
+        run_stream($sformatf("rounding at shifts %0d to %0d", 4 * pass, 4 * pass + 3), 0, 0, s);
+      end
+
       // window edge: groups start 12 pixels apart, on odd P below 16 lanes, and the widest
       // filter reaches window offset 31
       begin
@@ -1385,6 +1688,28 @@ package ssq_bench_pkg;
         write_acc(3, tile_run(IN_D, 16, 1, OUT_D, 10));
         run_stream("window edge", 3, 3, s);
       end
+
+      // Windows past pixel 2,047 wrap to pixel 0 of the slot. BR_COND 3 is tested at every level-0
+      // end and never taken. The drain loop takes one result tile of two, so the second is
+      // returned unwritten.
+      write_random_vectors(100, 8, -20, 60);
+      e = exe_blank();
+      e.count = '{3, 1, 3, 0};
+      e.in_base = 2024;
+      e.in_stride = '{1, 16, 16, 0};
+      e.coef_base = 100;
+      e.coef_stride = '{1, 4, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 9;
+      e.tiles = 1;
+      e.br_cond = 3;
+      write_exe(0, e);
+      a = tile_run(IN_A + 32'h8000, 64, 2, OUT_A + 32'h8000, 4);
+      a.drain_count[2] = 0;
+      write_acc(0, a);
+      run_stream("window wrap", 0, 0, s);
+      if (model.unwritten != 1 || model.branch_tests != 2 * 8)
+        fail("window wrap case does not test the branch or return a tile unwritten");
     endtask
 
     task check_lane_group(input bit [31:0] burst, input int group, input int expected, input string what);
@@ -1475,12 +1800,24 @@ package ssq_bench_pkg;
         a.fetch_count = '{3, bursts / 4 - 1, tiles - 1, 0};
         a.fetch_stride = '{64, 512, 512 * (bursts / 4), 0};
       end
-      if (tiles % 2 == 0 && rng.chance(40)) begin
-        a.fetch_count[2] = 1;
-        a.fetch_count[3] = tiles / 2 - 1;
-        a.fetch_stride[3] = a.fetch_stride[2] * 2 + 4096;
+      if (rng.chance(40)) begin
+        a.fetch_count[3] = a.fetch_count[2];
+        a.fetch_count[2] = 0;
+        a.fetch_stride[3] = a.fetch_stride[2] + 4096 * rng.range(0, 1);
       end
-      if (rng.chance(40)) a.drain_stride[2] = drains * 32 + 32 * rng.range(0, 8);
+
+      // drain rows with a gap between them, and tiles stepped at level 2 or 3
+      if (drains % 2 == 0 && rng.chance(50)) begin
+        a.drain_count[0] = drains / 2 - 1;
+        a.drain_count[1] = 1;
+        a.drain_stride[1] = 32 * (drains / 2 + rng.range(1, 8));
+      end
+      a.drain_stride[2] = a.drain_stride[1] * a.drain_count[1] + 32 * (a.drain_count[0] + 1 + rng.range(0, 8));
+      if (rng.chance(40)) begin
+        a.drain_count[3] = a.drain_count[2];
+        a.drain_count[2] = 0;
+        a.drain_stride[3] = a.drain_stride[2];
+      end
       return a;
     endfunction
 
@@ -1516,6 +1853,7 @@ package ssq_bench_pkg;
       for (int stream = 0; stream < 24; stream++) begin
         set_memory(rng.range(30, 100), rng.range(30, 100), rng.range(30, 100), rng.range(40, 100),
                    rng.range(30, 100), 1, rng.range(1, 30), 1, rng.range(1, 30), rng.chance(30));
+        memory.rlast_noise = rng.chance(30);
         kind = stream % 3;
         order = '{0, 1, 2, 3};
         for (int i = 3; i > 0; i--) begin
@@ -1619,8 +1957,8 @@ package ssq_bench_pkg;
     // Runs the branch stream with read burst hold (one of tile 1's fill) held until hold_offset
     // cycles after the first arvalid, or not held when hold is negative. Returns the steer's
     // cycle after the first arvalid, from the restarted read and RECOVERY.
-    task mc_branch_run(input string name, input int hold, input int hold_offset, output longint steer_cycle,
-                       output stream_t s);
+    task mc_branch_run(input string name, input int hold, input int hold_offset, input bit axi_error,
+                       output longint steer_cycle, output stream_t s);
       int polls;
       memory.hold_burst = hold;
       memory.hold_until = 64'h7FFF_FFFF_FFFF;
@@ -1633,9 +1971,10 @@ package ssq_bench_pkg;
       end
       memory.hold_until = memory.read_cycles[0] + hold_offset;
       wait_stream(name, 1, s);
-      finish_stream(name, 0, 0, s);
+      finish_stream(name, axi_error, s);
       clear_done(1);
       memory.hold_burst = -1;
+      memory.rresp_error_burst = -1;
       restart_read = -1;
       foreach (memory.read_log[j]) begin
         if (memory.read_log[j] == IN_B) begin
@@ -1663,19 +2002,23 @@ package ssq_bench_pkg;
       // owed; its data is held 20 cycles past the steer, and the restart may not wait for it.
       set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
       mc_branch_setup(0, IN_A);
-      mc_branch_run("MC-10 calibration", -1, 0, steer_cycle, s);
+      mc_branch_run("MC-10 calibration", -1, 0, 0, steer_cycle, s);
       held = steer_cycle + 20;
-      mc_branch_run("MC-10 held fill", 32, int'(held), steer_cycle, s);
+
+      // The held burst is dropped, and its read error still sets AXI_ERR.
+      memory.rresp_error_burst = 32;
+      mc_branch_run("MC-10 held fill", 32, int'(held), 1, steer_cycle, s);
+      if (restart_read <= 32) fail("MC-10: tile 1's fill was not requested before the steer");
       if (memory.read_cycles[restart_read] - memory.read_cycles[0] >= held)
         fail("MC-10: the restarted arvalid waits for the held beats");
 
       // MC-4: tile 1's last beats land on the steer's cycle and the cycles around it
       mc_branch_setup(9, IN_C);
-      mc_branch_run("MC-4 calibration", -1, 0, steer_cycle, s);
+      mc_branch_run("MC-4 calibration", -1, 0, 0, steer_cycle, s);
       if (restart_read != 64) fail("MC-4: tile 1 was not fully requested before the steer");
       base = steer_cycle;
       for (int offset = -8; offset <= 4; offset++)
-        mc_branch_run($sformatf("MC-4 fill lands at steer %0d", offset), 63, int'(base) + offset, steer_cycle, s);
+        mc_branch_run($sformatf("MC-4 fill lands at steer %0d", offset), 63, int'(base) + offset, 0, steer_cycle, s);
 
       // MC-5, MC-1: one tile, then an in-place descriptor re-reading its results while awready
       // is held low, so the result tile still waits in out_ready when the steer comes
@@ -1711,7 +2054,7 @@ package ssq_bench_pkg;
       repeat (600) @(posedge bus.hclk);
       memory.aw_ready_pct = 100;
       wait_stream("MC-1 writes held", 1, s);
-      finish_stream("MC-1 writes held", 0, 0, s);
+      finish_stream("MC-1 writes held", 0, s);
       clear_done(1);
 
       // MC-2: every write issued, each response 30 cycles late

@@ -34,18 +34,14 @@ package ssq_ref_pkg;
     return COEF_BASE + 16'(vector * 16 + word * 4);
   endfunction
 
-  // Fields that a register stores, and low address bits whose read-back is left open
+  // Fields that a register stores; address bits that a field ignores read 0
   function automatic bit [31:0] acc_mask(int word);
-    if (word >= 2 && word <= 5) return 32'h0000_FFFF;
-    if (word >= 8 && word <= 11) return 32'h0000_FFFF;
+    if (word == 0) return 32'hFFFF_FFC0;
+    if (word >= 2 && word <= 5) return 32'h0000_FFC0;
+    if (word == 6) return 32'hFFFF_FFE0;
+    if (word >= 8 && word <= 11) return 32'h0000_FFE0;
     if (word == 12) return 32'h0000_0013;
     return 32'hFFFF_FFFF;
-  endfunction
-
-  function automatic bit [31:0] acc_open_bits(int word);
-    if (word == 0 || (word >= 2 && word <= 5)) return 32'h0000_003F;
-    if (word == 6 || (word >= 8 && word <= 11)) return 32'h0000_001F;
-    return 32'h0;
   endfunction
 
   function automatic bit [31:0] exe_mask(int word);
@@ -244,6 +240,11 @@ package ssq_ref_pkg;
     longint response_cycles [$];        // cycle of each write burst's response
     int hold_burst = -1;                // read burst whose data waits until hold_until
     longint hold_until = 0;
+    bit rlast_noise = 0;                // rlast drawn at random, since the manager ignores it
+    bit [31:0] epoch_first [$];         // first read burst after each steer of the stream
+    bit epoch_exact;                    // 0 when those bursts cannot be told from older reads
+    int epoch;
+    int read_epoch [$];                 // epoch of each read burst
     longint cycle;
     longint last_valid_cycle;
     bit core_ready;                     // HSTATUS.CORE_READY seen since the last core reset
@@ -266,6 +267,21 @@ package ssq_ref_pkg;
       write_data_log = {};
       read_cycles = {};
       response_cycles = {};
+      epoch_first = {};
+      epoch_exact = 1;
+      epoch = 0;
+      read_epoch = {};
+    endfunction
+
+    // A read burst at the first address of a later steer's fetch starts that steer's epoch.
+    function void classify_read(bit [31:0] address);
+      if (!epoch_exact) return;
+      for (int k = epoch; k < epoch_first.size(); k++) begin
+        if (address == epoch_first[k]) begin
+          epoch = k + 1;
+          return;
+        end
+      end
     endfunction
 
     function void protocol_error(string text);
@@ -314,9 +330,14 @@ package ssq_ref_pkg;
     logic [127:0] drain_beats [$];
     bit [7:0] drain_unknown [$];
     int branch_tests;
+    int unwritten;                      // result tiles returned with the drain loop finished
     int steer_reads [$];                // read bursts before each steer
     int steer_writes [$];               // write bursts posted before each steer
-    bit steer_fenced [$];               // in-place steer with the old fetch loop finished
+    bit steer_in_place [$];
+    bit steer_after_tile [$];           // in-place steer posted with the previous tile's tokens
+    bit [31:0] steer_first [$];         // first read burst of the restarted fetch
+    bit [31:0] abandoned [$];           // reads that may be issued ahead of execute and dropped
+    int steer_abandoned [$];            // size of abandoned after each steer
     string errors [$];
 
     // working state
@@ -503,7 +524,7 @@ package ssq_ref_pkg;
         drain_restart = -1;
       end
       if (!next_tile(1, bursts)) begin
-        error("result tile with no drain left to take it");
+        unwritten++;
         return;
       end
       if (bursts.size() > 64) begin
@@ -531,12 +552,21 @@ package ssq_ref_pkg;
       end
     endfunction
 
-    function void post_steer(int desc, bit in_place);
+    function void post_steer(int desc, bit in_place, bit after_tile);
+      bit [31:0] bursts [$];
       steers++;
       steer_reads.push_back(fetch_log.size());
       steer_writes.push_back(drain_log.size());
-      steer_fenced.push_back(in_place && fetch.done);
+      steer_in_place.push_back(in_place);
+      steer_after_tile.push_back(in_place && after_tile);
+
+      // The engine fetches at most two tiles ahead of execute, and drops them at the steer.
+      for (int t = 0; t < 2; t++)
+        if (next_tile(0, bursts)) foreach (bursts[j]) abandoned.push_back(bursts[j]);
+      steer_abandoned.push_back(abandoned.size());
+
       fetch = loop_begin(desc, 0);
+      steer_first.push_back(fetch.address);
       drain_restart = desc;
       if (in_place) dirty.delete();
     endfunction
@@ -574,7 +604,6 @@ package ssq_ref_pkg;
       bit product_known;
       bit flag;
       bit flag_known;
-      bit at_end;
       int level;
       bit [7:0] step8;
       bit [11:0] step12;
@@ -670,8 +699,6 @@ package ssq_ref_pkg;
         end
 
         // branch test
-        at_end = 1;
-        for (int l = 0; l < 4; l++) if (index[l] != count[l]) at_end = 0;
         if (br_cond != 0) begin
           flag = 1;
           for (int l = 0; l <= br_level; l++) if (index[l] != count[l]) flag = 0;
@@ -687,8 +714,6 @@ package ssq_ref_pkg;
             end else if (br_cond == 2) begin
               flag = acc[0] < 0;
               flag_known = acc_known[0];
-            end else begin
-              error("BR_COND 3 is not defined");
             end
             if (!flag_known) error($sformatf("descriptor %0d: branch flag rests on unknown data", exe));
             foreach (sat[i]) begin
@@ -696,11 +721,7 @@ package ssq_ref_pkg;
               sat_unknown[i] = 0;
             end
             if (flag) begin
-              if (at_end) begin
-                error($sformatf("descriptor %0d: branch taken on the last bundle of a tile", exe));
-                return 0;
-              end
-              post_steer(control[27:26], 0);
+              post_steer(control[27:26], 0, 0);
               target = control[25:24];
               return 1;
             end
@@ -733,12 +754,13 @@ package ssq_ref_pkg;
     function int compare_beat(int unsigned address, logic [127:0] seen, logic [127:0] expected, bit [7:0] hidden);
       int count;
       count = 0;
+      // The count follows the note, because Verilator 5.046 drops a store to a local that a
+      // method call follows in the same branch.
       for (int k = 0; k < 8; k++) begin
-        if (hidden[k]) continue;
-        if (seen[16*k +: 12] !== expected[16*k +: 12]) begin
-          count++;
+        if (!hidden[k] && seen[16*k +: 12] !== expected[16*k +: 12]) begin
           note($sformatf("pixel at %08h: expected %0d, seen %0d", (address << 4) + 2 * k,
                          expected[16*k +: 12], seen[16*k +: 12]));
+          count++;
         end
       end
       return count;
@@ -777,8 +799,8 @@ package ssq_ref_pkg;
       if (store.first(address)) begin
         do begin
           if (!image.exists(address)) begin
-            count++;
             note($sformatf("write to %08h that the model does not make", address << 4));
+            count++;
           end
         end while (store.next(address));
       end
@@ -814,9 +836,14 @@ package ssq_ref_pkg;
       tiles = 0;
       saturations = 0;
       branch_tests = 0;
+      unwritten = 0;
       steer_reads = {};
       steer_writes = {};
-      steer_fenced = {};
+      steer_in_place = {};
+      steer_after_tile = {};
+      steer_first = {};
+      abandoned = {};
+      steer_abandoned = {};
       fetch_log = {};
       drain_log = {};
       drain_beats = {};
@@ -824,9 +851,8 @@ package ssq_ref_pkg;
       errors = {};
       dirty.delete();
 
-      // SAT flags left by an earlier stream are not defined at START
       foreach (sat[i]) begin
-        sat_unknown[i] = sat[i];
+        sat_unknown[i] = 0;
         sat[i] = 0;
       end
       foreach (result_known[w, k]) result_known[w][k] = 0;
@@ -840,7 +866,7 @@ package ssq_ref_pkg;
       for (guard = 0; guard < 256; guard++) begin
         control = exe_reg[exe][10];
         branched = 0;
-        if (control[19]) post_steer(control[27:26], 1);
+        if (control[19]) post_steer(control[27:26], 1, !carry);
         for (int t = 0; t <= int'(control[15:8]); t++) begin
           if (!load_tile()) return;
           if (!carry) foreach (result_known[w, k]) result_known[w][k] = 0;

@@ -62,7 +62,7 @@ module tb_alwar_ssq;
     .hclk            (hclk),
     .hresetn         (bus.hresetn),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (bus.test_mode),
     .scan_in         (8'h00),
     .scan_out        (scan_out),
     .m_axi_awid      (m_axi_awid),
