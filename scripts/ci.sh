@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order, keeps going after a failure, and ends with a tally.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# verdict FILE: the sign-off run passed, or only left checks out
+verdict() {
+  tail -1 "$1" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+}
+
+function_checks() {
+  signoff run signoff/alwar_ssq.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function" \
+    | tee "$out/function.verdict"
+  verdict "$out/function.verdict"
+}
+
+early_checks() {
+  signoff run signoff/alwar_ssq.toml --early build/alwar_ssq/place.def -j 8 --out "$out/early" \
+    | tee "$out/early.verdict"
+  verdict "$out/early.verdict"
+}
+
+step function function_checks
+step place make place
+step equiv make equiv
+step early early_checks
+step floorplan make check-floorplan
+step floorplan_faults make check-floorplan-cases
+step reset_x make xcheck
+step reset_x_fault make xcheck-fault
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
