@@ -76,11 +76,9 @@ module ssq_ahb_if (
   );
 
   // ADDRESS PHASE DECODE
-  // Every decode term carries accept, so none is a function of the bus inputs alone. A simulator
-  // that evaluates such a net only at start-up would otherwise never see a later size or address.
   wire accept = s_ahb_hsel & s_ahb_htrans[1] & s_ahb_hready & state[2];
-  wire bad_form = accept & ((s_ahb_hsize != 3'b010) | (s_ahb_haddr[1:0] != 2'b00));
-  wire to_hstatus = accept & (s_ahb_haddr[15:2] == HSTATUS_WORD);
+  wire bad_form = (s_ahb_hsize != 3'b010) | (s_ahb_haddr[1:0] != 2'b00);
+  wire to_hstatus = (s_ahb_haddr[15:2] == HSTATUS_WORD);
   // A transfer in the first cycles after hresetn rises waits in DATA until the acknowledge and
   // ready levels have crossed, so it is neither refused nor sent early.
   wire settled = settle[1];

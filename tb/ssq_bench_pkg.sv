@@ -1326,17 +1326,27 @@ package ssq_bench_pkg;
       end
       check_registers(0);
 
-      // In test mode the core reset bypasses its synchronizer.
-      bus.test_mode = 1;
-      core_reset_begin();
-      repeat (2) @(posedge bus.clk);
-      #0.5;
-      if (bus.axi_active !== 1'b0) fail("AXI valid or ready high in core reset under test mode");
-      core_reset_end("core reset in test mode");
-      write_exe(0, three_by_three(40, 1));
-      write_acc(0, tile_run(IN_C, 64, 1, OUT_C, 64));
-      run_stream("stream in test mode", 0, 0, s);
+      // The core's reset is released through two synchronizer stages, so rready and bready rise
+      // on the third clk edge after rst_n. Test mode bypasses the synchronizer, so they rise on the
+      // first. Nothing else is defined in test mode, where every clock gate is open.
+      for (int test = 0; test < 2; test++) begin
+        bus.test_mode = test;
+        core_reset_begin();
+        repeat (3) @(posedge bus.clk);
+        #0.5;
+        if (bus.axi_active !== 1'b0) fail($sformatf("AXI valid or ready high in core reset, test_mode %0d", test));
+        bus.rst_n = 1;
+        for (int edges = 1; edges <= 3; edges++) begin
+          @(posedge bus.clk);
+          #0.5;
+          if (bus.axi_active !== (edges >= (test ? 1 : 3)))
+            fail($sformatf("rready and bready %s after %0d clk edges of the core's release, test_mode %0d",
+                           bus.axi_active ? "high" : "low", edges, test));
+        end
+      end
       bus.test_mode = 0;
+      core_reset_begin();
+      core_reset_end("core reset after the release timing");
     endtask
 
     // FABRIC RESET ALONE

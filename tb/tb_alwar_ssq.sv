@@ -56,6 +56,28 @@ module tb_alwar_ssq;
   wire         s_ahb_hresp;
   wire         irq;
 
+  // AHB INPUTS
+  // The tests write the bus from a class. The simulator did not re-evaluate the design's
+  // decode of inputs written only that way, so the design sees copies refreshed every 0.5 ns.
+  // The tests change the bus at least 0.5 ns before the edge that samples it.
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = 16'd0;
+  logic [1:0]  ahb_htrans = 2'd0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic        ahb_hold = 1'b0;
+
+  always #0.5 begin
+    ahb_hsel <= bus.hsel;
+    ahb_haddr <= bus.haddr;
+    ahb_htrans <= bus.htrans;
+    ahb_hwrite <= bus.hwrite;
+    ahb_hsize <= bus.hsize;
+    ahb_hwdata <= bus.hwdata;
+    ahb_hold <= bus.hold;
+  end
+
   alwar_ssq dut (
     .clk             (clk),
     .rst_n           (bus.rst_n),
@@ -89,13 +111,13 @@ module tb_alwar_ssq;
     .m_axi_rlast     (m_axi_rlast),
     .m_axi_rvalid    (m_axi_rvalid),
     .m_axi_rready    (m_axi_rready),
-    .s_ahb_hsel      (bus.hsel),
-    .s_ahb_haddr     (bus.haddr),
-    .s_ahb_htrans    (bus.htrans),
-    .s_ahb_hwrite    (bus.hwrite),
-    .s_ahb_hsize     (bus.hsize),
-    .s_ahb_hwdata    (bus.hwdata),
-    .s_ahb_hready    (bus.hreadyout & ~bus.hold),
+    .s_ahb_hsel      (ahb_hsel),
+    .s_ahb_haddr     (ahb_haddr),
+    .s_ahb_htrans    (ahb_htrans),
+    .s_ahb_hwrite    (ahb_hwrite),
+    .s_ahb_hsize     (ahb_hsize),
+    .s_ahb_hwdata    (ahb_hwdata),
+    .s_ahb_hready    (bus.hreadyout & ~ahb_hold),
     .s_ahb_hrdata    (s_ahb_hrdata),
     .s_ahb_hreadyout (s_ahb_hreadyout),
     .s_ahb_hresp     (s_ahb_hresp),
