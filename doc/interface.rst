@@ -519,6 +519,9 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
   cycles for the synchronizers to hold true samples, and only then is CORE_READY tested
   for the ERROR rule. HSTATUS reads 0 in those two cycles, even with the core running.
-- An AXI4 transfer may start in the second core cycle after the core's release.
+- ``m_axi_rready`` and ``m_axi_bready`` rise on the third ``clk`` edge after ``rst_n``
+  rises: two edges through the reset synchronizer and one into their register. With
+  ``test_mode`` high the synchronizer is bypassed and they rise on the first edge. Nothing
+  else is defined while ``test_mode`` is high, because every clock gate is then open.
 
 Reset values are 0 for every register except ID.
