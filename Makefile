@@ -167,3 +167,19 @@ include model/model.mk
 
 # BENCH AT 12 LANES (outside sign-off)
 include tests/lanes12.mk
+
+# PROJECT CHECKS OF THE TARGETS THAT SIGN-OFF DOES NOT MEASURE
+include scripts/checks.mk
+
+# LANDING CHECKS AND THE FULL SIGN-OFF
+# make signoff rebuilds every stage from the committed files, runs the sign-off command on the
+# base design and then the project's own checks; its failures are the next work.
+.PHONY: ci signoff
+ci:
+	scripts/ci.sh
+
+signoff: handoff route-picture
+	status=0; \
+	signoff run signoff/alwar_ssq.toml --out build/signoff/alwar_ssq-base || status=1; \
+	$(MAKE) -k checks checks-faults xcheck xcheck-fault check-idle-power || status=1; \
+	exit $$status

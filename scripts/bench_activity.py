@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+from cell_models import write_cell_models
+
+
+def fail(text):
+    print(f"activity: {text}")
+    sys.exit(1)
+
+
+def run(command, log, timeout):
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"could not run {Path(command[0]).name}: {error}")
+    return result.returncode
+
+
+# A bench run passes when its last line says so, after which Verilator adds lines of its own
+# that start with a dash.
+def bench_passed(log):
+    lines = [line for line in Path(log).read_text().splitlines() if line.strip() and not line.startswith("- ")]
+    return bool(lines) and lines[-1].strip() == "BENCH PASS"
+
+
+# Verilator writes each package as a top scope of its own, which the timer's reader refuses, so
+# only the bench's scope is kept. Its writer indents one space a level.
+def keep_bench_scope(saif, top):
+    kept = saif.with_suffix(".top.saif")
+    state = "head"
+    with open(saif) as source, open(kept, "w") as out:
+        for line in source:
+            text = line.rstrip("\n")
+            if state == "head" and text.startswith(" (INSTANCE "):
+                state = "skip"
+            if state == "head":
+                out.write(line)
+            elif state == "skip" and text == f" (INSTANCE {top}":
+                state = "keep"
+            if state == "keep":
+                out.write(line)
+                if text == " )":
+                    state = "done"
+        out.write(")\n")
+    if state != "done":
+        fail(f"{saif} has no complete scope {top}")
+    kept.replace(saif)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench", nargs="+", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--models", nargs="*", default=[], help="macro models")
+    parser.add_argument("--harness", default="scripts/activity_main.cpp")
+    parser.add_argument("--runs", nargs="+", default=["workload", "idle"])
+    parser.add_argument("--period-ns", default="7.299")
+    parser.add_argument("--build", default="build/checks/activity")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=7200)
+    args = parser.parse_args()
+
+    for name in [args.netlist, args.liberty, args.harness] + args.bench + args.models:
+        if not os.access(name, os.R_OK):
+            fail(f"input {name} is missing or unreadable")
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+
+    # MODELS AND BUILD
+    # Verilator skips names that start with an underscore unless told, and most nets of the
+    # netlist have such names. With its optimizations on every signal, Verilator 5.046 answered the
+    # first AHB read of the placed netlist with an error that the RTL does not give, so every
+    # signal is kept public.
+    try:
+        models = write_cell_models(args.liberty, build)
+    except (OSError, RuntimeError) as error:
+        fail(f"no cell models: {error}")
+    objects = build / "obj"
+    code = run(["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore", "--public-flat-rw",
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_alwar_ssq", "-Mdir", str(objects),
+                "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
+                "--output-split", "20000", "--output-split-cfuncs", "2000",
+                *args.bench, *map(str, models), *args.models, args.netlist, args.harness],
+               build / "verilate.log", args.timeout)
+    if code != 0:
+        fail(f"verilator exited with {code}, see {build / 'verilate.log'}")
+    binary = objects / "Vtb_alwar_ssq"
+
+    # RUNS
+    # The first pass finds the window from the bench's own figures and the second records it.
+    for name in args.runs:
+        log = build / f"{name}.log"
+        code = run([str(binary), f"+test={name}", f"+period_ns={args.period_ns}"], log, args.timeout)
+        if code != 0 or not bench_passed(log):
+            fail(f"{name} run failed (exit {code}), see {log}")
+        figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", log.read_text(), re.MULTILINE))
+        window = [figures.get(f"{name}_start_ns"), figures.get(f"{name}_end_ns")]
+        if None in window:
+            fail(f"{log} has no FIGURE {name}_start_ns and {name}_end_ns")
+        start_ps, end_ps = (round(float(value) * 1000) for value in window)
+        if end_ps <= start_ps:
+            fail(f"{name} window {start_ps} to {end_ps} ps is empty")
+
+        saif = build / f"{name}.saif"
+        saif.unlink(missing_ok=True)
+        traced_log = build / f"{name}_activity.log"
+        code = run([str(binary), f"+test={name}", f"+period_ns={args.period_ns}",
+                    f"+activity_from_ps={start_ps}", f"+activity_to_ps={end_ps}", f"+activity_file={saif}"],
+                   traced_log, args.timeout)
+        if code != 0 or not bench_passed(traced_log) or not saif.exists():
+            fail(f"{name} run with activity failed (exit {code}), see {traced_log}")
+        keep_bench_scope(saif, "tb_alwar_ssq")
+        print(f"activity {name}: {start_ps / 1000:.0f} to {end_ps / 1000:.0f} ns "
+              f"({(end_ps - start_ps) / 1000:.0f} ns) in {saif}")
+
+
+main()

@@ -1,0 +1,156 @@
+OPENROAD ?= openroad
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS := 4
+CHECKS_NOISE := ^(\[(INFO|WARNING) |OpenROAD |Features included|This program is|Components of this)
+
+# KIT MODELS
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_CELL_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECKS_SRAM_MODELS := \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# LAYOUT FILES
+# Each DEF and netlist is written by the stage whose database it sits beside.
+$(BUILD)/scan.v: $(BUILD)/scan.odb
+$(BUILD)/pdn.def: $(BUILD)/pdn.odb
+$(BUILD)/place.def: $(BUILD)/place.odb
+$(BUILD)/stitch.v $(BUILD)/stitch.def $(BUILD)/reports/scan_chains.rpt: $(BUILD)/stitch.odb
+$(BUILD)/cts.def: $(BUILD)/cts.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+OUTLINE_NETLIST ?= $(BUILD)/scan.v
+OUTLINE_DEF ?= $(BUILD)/pdn.def
+CLOCKS_DEF ?= $(BUILD)/cts.def
+CLOCKS_FINAL_DEF ?= $(BUILD)/final.def
+CLOCKS_FINAL_SPEF ?= $(BUILD)/final.spef
+ECO_PLACED_DEF ?= $(BUILD)/place.def
+ECO_FINAL_DEF ?= $(BUILD)/final.def
+SCAN_NETLIST ?= $(BUILD)/stitch.v
+SCAN_DEF ?= $(BUILD)/stitch.def
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_DEF ?= $(BUILD)/final.def
+POWER_SPEF ?= $(BUILD)/final.spef
+
+# $(call checks_run,LOG,COMMAND) runs a check into LOG, shows its own lines and keeps its exit
+# code beside the log.
+define checks_run
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1) 2>&1; echo $$? > $(1).code; grep -v -E '$(CHECKS_NOISE)' $(1) || true
+endef
+
+# $(call checks_openroad,LOG,VARIABLES,SCRIPT)
+checks_openroad = $(call checks_run,$(1),env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  THREADS=$(CHECKS_THREADS) $(2) $(OPENROAD) -no_init -exit $(3))
+
+# $(call checks_expect_pass,LOG,NAME) passes on exit 0 with the check's own pass line.
+define checks_expect_pass
+	@if [ "$$(cat $(1).code)" = 0 ] && grep -q "^$(2) CHECK PASSED" $(1); then :; else \
+	  echo "$(2) check failed or did not run, see $(1)"; exit 1; fi
+endef
+
+# $(call checks_expect_fault,LOG,NAME,PATTERN) passes only when the check fails once, on the
+# line that the bad case was made for.
+define checks_expect_fault
+	@if [ "$$(cat $(1).code)" = 1 ] && grep -q "^$(2) CHECK FAILED (1)" $(1) && grep -Eq "^FAIL $(3)" $(1); then \
+	  echo "$(2) fault: the bad case fails as it should"; else \
+	  echo "$(2) fault: the bad case did not fail for its reason, see $(1)"; exit 1; fi
+endef
+
+.PHONY: checks checks-faults check-outline check-outline-fault check-clocks check-clocks-final check-clocks-fault
+.PHONY: check-eco-room check-eco-room-final check-eco-room-fault check-scan-shift check-scan-shift-fault
+.PHONY: idle-power-activity check-idle-power check-idle-power-fault
+checks: check-outline check-clocks check-clocks-final check-eco-room check-eco-room-final check-scan-shift
+checks-faults: check-outline-fault check-clocks-fault check-eco-room-fault check-scan-shift-fault
+
+# OUTLINE
+check-outline: $(OUTLINE_NETLIST) $(OUTLINE_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/outline.log,OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
+	  OUTLINE_DEF=$(OUTLINE_DEF),scripts/check_outline.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/outline.log,OUTLINE)
+
+check-outline-fault: $(OUTLINE_NETLIST)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/outline_fault.log,OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
+	  OUTLINE_DEF=tests/cases/outline_square.def,scripts/check_outline.tcl)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/outline_fault.log,OUTLINE,aspect: )
+
+# CLOCK TREE
+# After the tree with parasitics from placement, and on the final layout with extracted ones
+check-clocks: $(CLOCKS_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/clocks.log,CLOCKS_DEF=$(CLOCKS_DEF),scripts/check_clocks.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/clocks.log,CLOCKS)
+
+check-clocks-final: $(CLOCKS_FINAL_DEF) $(CLOCKS_FINAL_SPEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/clocks_final.log,CLOCKS_DEF=$(CLOCKS_FINAL_DEF) \
+	  CLOCKS_SPEF=$(CLOCKS_FINAL_SPEF),scripts/check_clocks.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/clocks_final.log,CLOCKS)
+
+check-clocks-fault: $(CLOCKS_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/clock_leaf_overfull_case.log,CASE_IN=$(CLOCKS_DEF) \
+	  CASE_OUT=$(CHECKS_DIR)/clock_leaf_overfull.def,tests/cases/clock_leaf_overfull.tcl)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/clocks_fault.log,CLOCKS_DEF=$(CHECKS_DIR)/clock_leaf_overfull.def,\
+	  scripts/check_clocks.tcl)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/clocks_fault.log,CLOCKS,eco arbiter: .* largest 7 sinks)
+
+# ECO ROOM
+check-eco-room: $(ECO_PLACED_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_placed.log,ECO_DEF=$(ECO_PLACED_DEF),scripts/check_eco_room.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/eco_room_placed.log,ECO_ROOM)
+
+check-eco-room-final: $(ECO_FINAL_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_final.log,ECO_DEF=$(ECO_FINAL_DEF),scripts/check_eco_room.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/eco_room_final.log,ECO_ROOM)
+
+check-eco-room-fault: $(ECO_PLACED_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_crowded_case.log,CASE_IN=$(ECO_PLACED_DEF) \
+	  CASE_OUT=$(CHECKS_DIR)/eco_room_crowded.def,tests/cases/eco_room_crowded.tcl)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_fault.log,ECO_DEF=$(CHECKS_DIR)/eco_room_crowded.def,\
+	  scripts/check_eco_room.tcl)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/eco_room_fault.log,ECO_ROOM,eco arbiter: )
+
+# SCAN SHIFT
+CHECKS_SCAN = python3 scripts/check_scan_shift.py --report $(SCAN_REPORT) --liberty $(CHECKS_CELL_LIBERTY) \
+  --models $(CHECKS_SRAM_MODELS) --threads $(CHECKS_THREADS)
+
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT)
+	$(call checks_run,$(CHECKS_DIR)/logs/scan_shift.log,$(CHECKS_SCAN) --netlist $(SCAN_NETLIST) \
+	  --build $(CHECKS_DIR)/scan)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/scan_shift.log,SCAN_SHIFT)
+
+check-scan-shift-fault: $(SCAN_DEF) $(SCAN_REPORT)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/scan_chain_skip_case.log,CASE_IN=$(SCAN_DEF) \
+	  CASE_OUT=$(CHECKS_DIR)/scan_chain_skip.v,tests/cases/scan_chain_skip.tcl)
+	$(call checks_run,$(CHECKS_DIR)/logs/scan_shift_fault.log,$(CHECKS_SCAN) \
+	  --netlist $(CHECKS_DIR)/scan_chain_skip.v --build $(CHECKS_DIR)/scan_fault)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/scan_shift_fault.log,SCAN_SHIFT,chain 3: )
+
+# IDLE POWER (outside CI)
+# The testbench runs on the final netlist twice for each window, which takes a while.
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_DIR := $(CHECKS_DIR)/activity
+
+idle-power-activity: $(ACTIVITY_DIR)/activity.done
+$(ACTIVITY_DIR)/activity.done: $(POWER_NETLIST) $(BENCH_FILES) scripts/bench_activity.py scripts/activity_main.cpp \
+    scripts/cell_models.py
+	@rm -f $@
+	python3 scripts/bench_activity.py --netlist $(POWER_NETLIST) --bench $(BENCH_FILES) \
+	  --liberty $(CHECKS_CELL_LIBERTY) --models $(CHECKS_SRAM_MODELS) --threads $(CHECKS_THREADS) \
+	  --build $(ACTIVITY_DIR)
+	touch $@
+
+check-idle-power: $(ACTIVITY_DIR)/activity.done $(POWER_DEF) $(POWER_SPEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/idle_power.log,POWER_DEF=$(POWER_DEF) \
+	  POWER_SPEF=$(POWER_SPEF) IDLE_SAIF=$(ACTIVITY_DIR)/idle.saif \
+	  WORKLOAD_SAIF=$(ACTIVITY_DIR)/workload.saif,scripts/check_idle_power.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/idle_power.log,IDLE_POWER)
+
+check-idle-power-fault: $(ACTIVITY_DIR)/activity.done $(POWER_DEF) $(POWER_SPEF)
+	python3 tests/cases/idle_clocks_running.py $(ACTIVITY_DIR)/idle.saif $(ACTIVITY_DIR)/workload.saif \
+	  $(CHECKS_DIR)/idle_clocks_running.saif
+	$(call checks_openroad,$(CHECKS_DIR)/logs/idle_power_fault.log,POWER_DEF=$(POWER_DEF) \
+	  POWER_SPEF=$(POWER_SPEF) IDLE_SAIF=$(CHECKS_DIR)/idle_clocks_running.saif \
+	  WORKLOAD_SAIF=$(ACTIVITY_DIR)/workload.saif,scripts/check_idle_power.tcl)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/idle_power_fault.log,IDLE_POWER,idle power: )

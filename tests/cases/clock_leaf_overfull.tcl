@@ -1,0 +1,49 @@
+# Deliberately bad: moves one flop onto the fullest clock leaf beside the arbiter's ECO room, giving it seven sinks.
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $::env(CASE_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($eco_leaf_reach * $dbu)}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft]} continue
+  foreach {label spec} [list arbiter $eco_arbiter lane_gate $eco_lane_gate] {
+    if {abs(double([$box getDX]) / $dbu - [dict get $spec width]) < 0.01} {
+      dict set regions $label [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+}
+proc near {inst box} {
+  set bbox [$inst getBBox]
+  lassign $box x1 y1 x2 y2
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}
+}
+
+# Leaves whose driver stands by the arbiter's room and which reach nowhere near the other room,
+# by the flops that they clock
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set pins [$net getITerms]
+  if {[llength [lmap iterm $pins { expr {[near [$iterm getInst] [dict get $regions lane_gate]] ? 1 : [continue]} }]]} continue
+  foreach iterm $pins {
+    if {[$iterm isOutputSignal] && [near [$iterm getInst] [dict get $regions arbiter]]} {
+      dict lappend leaves [$net getName] $inst
+    }
+  }
+}
+set order [lsort -stride 2 -index 1 -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $leaves]
+set fullest [$block findNet [lindex $order 0]]
+set flop [lindex [lindex $order 3] 0]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $fullest
+puts "moved [$flop getName] onto [$fullest getName], now [llength [$fullest getITerms]] pins"
+write_def $::env(CASE_OUT)
