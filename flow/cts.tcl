@@ -189,8 +189,8 @@ proc split_leaf {net parent master} {
   set loads [loads_of $net]
   set ordered [lsort -integer -index 0 [lmap load $loads { list [lindex [center [$load getInst]] 0] $load }]]
   set half [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $entry 1 }]
-  set buffer [odb::dbInst_create $block $master "[[[driver_of $net] getInst] getName]_eco"]
-  set new_net [odb::dbNet_create $block "[$net getName]_eco"]
+  set buffer [odb::dbInst_create $block $master [unused_name "[[[driver_of $net] getInst] getName]_eco"]]
+  set new_net [odb::dbNet_create $block [unused_name "[$net getName]_eco"]]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [output_of $buffer] connect $new_net

@@ -29,6 +29,16 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# A name that no instance or net has yet, from the given start
+proc unused_name {base} {
+  set block [ord::get_db_block]
+  set name $base
+  for {set index 1} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+    set name ${base}_$index
+  }
+  return $name
+}
+
 proc is_repeater {inst} {
   regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
 }
@@ -85,8 +95,8 @@ proc tree_nets {root} {
       foreach load [loads_of $net] {
         set inst [$load getInst]
         if {![is_repeater $inst]} continue
-        set output [[output_of $inst] getNet]
-        if {$output ne "NULL"} { lappend next $output }
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
       }
     }
     set frontier $next
@@ -130,8 +140,8 @@ proc spare_tree_fanout {roots} {
       }
       set ordered [lsort -integer -index 0 [lmap load $loads { list [lindex [center [$load getInst]] 0] $load }]]
       set moved [lmap entry [lrange $ordered $eco_leaf_size-1 end] { lindex $entry 1 }]
-      set buffer [odb::dbInst_create $block $master "[$net getName]_eco_buffer"]
-      set new_net [odb::dbNet_create $block "[$net getName]_eco"]
+      set buffer [odb::dbInst_create $block $master [unused_name "[$net getName]_eco_buffer"]]
+      set new_net [odb::dbNet_create $block [unused_name "[$net getName]_eco"]]
       [$buffer findITerm A] connect $net
       [output_of $buffer] connect $new_net
       set x 0

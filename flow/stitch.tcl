@@ -170,6 +170,39 @@ foreach chain $chains {
   incr chain_index
 }
 
+# CLOCK GATE TEST ENABLES
+# The gates that synthesis inferred for register enables open on scan_en rather than test_mode,
+# so that in test mode outside shift their registers still hold on their enables, as in the RTL.
+# The root gates keep test_mode. Buffers of the test_mode tree left without loads go.
+set scan_enable_root [port_net scan_en]
+foreach load [loads_of $scan_enable_root] {
+  if {[is_repeater [$load getInst]]} { set scan_enable_root [[output_of [$load getInst]] getNet] }
+}
+set emptied {}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[lsearch -glob [lmap gate $root_gates { string match "$gate.*" [$inst getName] }] 1] >= 0} continue
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  if {$net ne "NULL"} { lappend emptied [$net getName] }
+  $pin disconnect
+  $pin connect $scan_enable_root
+  incr moved_gates
+}
+while {[llength $emptied]} {
+  set net [$block findNet [lindex $emptied 0]]
+  set emptied [lrange $emptied 1 end]
+  if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+  set input [[[$driver getInst] findITerm A] getNet]
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} { lappend emptied [$input getName] }
+}
+puts "SCAN $moved_gates inferred clock gates open on scan_en"
+
 # PORT BUFFERS
 # Each scan input gets its own buffer at the port, as the other inputs have.
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
