@@ -28,3 +28,43 @@ standard-cell and macro area.
      - not routed
      - 2,026,823
      - r01_first_placement.rst
+   * - r02
+     - fd8dd6b (first version)
+     - GDS, full sign-off
+     - +0.434
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,988,548
+     - r02_first_route.rst
+   * - r03
+     - fd8dd6b
+     - GDS, sign-off timing
+     - +0.385
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 1,988,548
+     - r03_hold_after_route.rst
+   * - r04
+     - 9f14469
+     - GDS, full sign-off
+     - +0.42
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 1,988,548
+     - r04_function_checks.rst
+   * - r05
+     - 3819271
+     - GDS, sign-off layout and timing
+     - +0.422
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 1,988,548
+     - r05_six_sink_leaves.rst
