@@ -57,7 +57,7 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
      - high
      - the gate closes only with E1 to E6 and write-back empty and no issue possible
      - ECO two bench cases (in-place steer with a full pipeline, end of stream, branch at
-       an inner level) with an assertion; not yet run, the ECO is not built
+       an inner level) with an assertion; not covered yet, because ECO two is not built
    * - DR-7
      - Single-bundle groups overran write-back
      - medium
@@ -75,37 +75,44 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
        1.5 mm of wire in one cycle
      - medium
      - E1 carries addresses to the banks and E2 reads, seven stages
-     - worst placed paths to the bank address pins and DOUT registers (placement run
-       record); bench against the model
+     - routed read stage in run r06: SRAM DOUT to its register with 0.465 ns of slack at the
+       slow corner, largest DOUT load 48.8 fF; the bench against the model
    * - DR-10
      - ECO room sized from the logic around it left about 30 um2 for ECO two
      - medium
      - two regions sized from the ECOs: 3,100 um2 by the arbiter, 1,600 um2 by the lane
        gate enable
-     - floorplan check in CI (free area per region); ECO dry run not yet made
+     - floorplan check in CI and ``make check-eco-room``: 6,048 and 3,402 um2 free on the
+       placed and final layouts (r06); the ECO dry run is not made, the ECOs are not built
    * - DR-11
      - A frozen clock tree with full leaves left no room for new flops
      - medium
      - leaves in the two ECO regions take at most six sinks, spare fanout on reset and
        scan-enable trees there
-     - post-tree leaf report; not yet run, no clock tree has been built
+     - ``make check-clocks`` on the final layout (r06): 12 and 14 leaves in the two rooms,
+       none over six sinks, 22 and 24 free slots on the gated branches; the reset, test and
+       scan-enable trees at most six there. The ungated ``clk`` branch has 2 free slots by
+       the arbiter and 11 by the lane gate
    * - DR-12
      - An 80 um channel was all halo, so DOUT wires reached 390 to 820 um
      - medium
      - channels of 100 to 120 um, 10 um halos on pin edges, shared tie cells
-     - floorplan run record (channel widths and rows); overflow at the channel mouths
-       needs global routing, not yet run
+     - channels of 112.5 um with 24 rows (input banks) and 26 rows (result and
+       coefficient banks), 0 overflow at all six channel mouths (runs r05, r06)
    * - DR-13
      - The unit table left out several hundred tie cells and could only remove lanes
      - medium
      - cells counted as the sign-off size check counts them, every unit works at any
        ``LANES`` from 12 to 16
-     - first synthesis report by module, set against the unit table (placement run record)
+     - first synthesis by module in run r01 (lanes 901 to 932 cells each against 950,
+       execute sequencer 5,468 against 1,800, access sequencer 5,054 against 2,600, mostly
+       their descriptor tables); LANES 13 gives 30,543 cells (r06)
    * - DR-14
      - The token protocol had no model
      - medium
      - two Murphi models before the RTL of those units
-     - ``make model``
+     - ``make model``: both models pass, ten wrong copies fail (doc/model_check.rst); they
+       were written alongside the RTL, not before it
    * - DR-15
      - Accumulator and rounding widths: saturation makes the result depend on tap order,
        and a 24-bit round add wrapped
@@ -118,4 +125,5 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
      - Coefficient banks drawn away from the lanes; descriptor tables behind leaf gates only
      - low
      - drawing fixed; descriptor tables moved into the sequencers behind their root gates
-     - floorplan picture; idle power measurement not yet made
+     - floorplan picture (README); idle power 4.7% of the workload's standard-cell power
+       (``make check-idle-power``)

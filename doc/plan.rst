@@ -337,7 +337,25 @@ Floorplan
 The outline follows from 46% starting utilization, counted as the standard-cell area of
 the synthesized netlist with scan flops in, plus macro area, over core area, at a width
 to height ratio of about 1.4. The macro area is 12 x 702.83 x 136.97 um plus
-2 x 784.48 x 118.78 um, 1.342 mm2.
+2 x 784.48 x 118.78 um, 1.342 mm2. With 13 lanes the netlist's cells take 563,202 um2, so
+the core is 1,904,763 / 0.46 = 4.14 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2,417.28 x 1,735.02 um (4.194 mm2)
+   * - core
+     - 2,407.68 x 1,719.90 um (4.141 mm2), width to height 1.400
+   * - starting utilization
+     - 46.00%
+   * - after the tree, repair and routing
+     - 48.0%
+
+These are the figures of run r06. The die area is fixed from here on, and a goal on
+``die_area_um2`` can hold it.
 
 .. code-block:: text
 
@@ -408,3 +426,12 @@ pixels takes 16 groups x 4 rows x 25 bundles = 1,600 bundles, and the stripe tak
 tiles. The fetch of the next tile (4 KB, 256 beats) and the drain of the last (2 KB, 128
 beats) overlap the 1,600 cycles, so issue is lost only between tiles. The bench prints
 ``FIGURE issue_pct``, which must be at least 90.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 878339f, after the full sign-off runs had called for their last
+changes (the faults the bench found, the AHB decode of the bench's inputs, the release
+timing of rready and bready). From then on CI runs coverage as well as the bench and
+mutants, and a change to rtl/ needs its reason from a report, a review finding or a
+failing test.

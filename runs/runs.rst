@@ -68,3 +68,13 @@ standard-cell and macro area.
      - 0
      - 1,988,548
      - r05_six_sink_leaves.rst
+   * - r06
+     - 512d3df, clean checkout
+     - GDS, full sign-off and own checks
+     - +0.174
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1,987,503
+     - r06_clean_signoff.rst
