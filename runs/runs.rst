@@ -78,3 +78,13 @@ standard-cell and macro area.
      - 0
      - 1,987,503
      - r06_clean_signoff.rst
+   * - r07
+     - 3fc18b2
+     - full sign-off with ``--record``
+     - +0.174
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1,987,503
+     - r07_record.rst
