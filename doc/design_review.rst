@@ -44,7 +44,8 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
      - high
      - ``hresetn`` used directly by the ``hclk`` flops; only the core's copy is synchronized
      - bench ``test=reset_fabric``: writes in the first and second ``hclk`` cycle after
-       release, read back
+       release, read back. The release is not timed for recovery and removal as the fix
+       says: the constraints bound ``hresetn`` at 7.0 ns as an asynchronous input
    * - DR-5
      - The crossbar window schedule was not affine at 16 lanes and gave wrong pixels at 12
      - high

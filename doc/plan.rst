@@ -274,7 +274,9 @@ root buffer:
 Each enable is an OR of registers, so the enable path is one gate deep. Control, status,
 counters, token queues and the core half of the handshake stay on the ungated clock.
 Synthesis adds leaf gates for registers with enables. Every gate is the library's gate
-with a test enable, driven by ``test_mode``.
+with a test enable. The three root gates take ``test_mode`` on it. The leaf gates take
+``scan_en`` instead: with ``test_mode`` there, a leaf gate stays open for the whole of test
+mode, and its registers then load every cycle in capture as well as in shift.
 
 Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops at balanced lengths,
 chain 7 the ``hclk`` flops, so no chain mixes clocks, and no chain ends on a
@@ -321,9 +323,11 @@ Resets
 
 Each domain has its own reset. ``rst_n`` is released into the core through a reset
 synchronizer. ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite systems do,
-so the ``hclk`` flops take it directly (timed for recovery and removal) and only its copy
-into the core is synchronized. A transfer in the first ``hclk`` cycle after ``hresetn``
-rises is therefore accepted.
+so the ``hclk`` flops take it directly and only its copy into the core is synchronized.
+A transfer in the first ``hclk`` cycle after ``hresetn`` rises is therefore accepted. The
+constraints treat ``hresetn`` as an asynchronous input bounded at 7.0 ns by set_max_delay,
+because its 8.0 ns of outside delay leaves no recovery check against ``hclk`` within that
+bound; the release in the first cycle is covered by the bench.
 
 The core ignores a request level until it has seen it low after either reset, so neither
 reset alone can replay or invent a register write. A transfer that waits on the core
