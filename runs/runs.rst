@@ -88,3 +88,13 @@ standard-cell and macro area.
      - 0
      - 1,987,503
      - r07_record.rst
+   * - r08
+     - 47f6f9d, clean checkout
+     - GDS, SIGNOFF PASS, own checks
+     - +0.174
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1,987,503
+     - r08_clean_signoff_pass.rst
