@@ -138,25 +138,28 @@ module ssq_ahb_if (
     if (!hresetn) begin
       state <= IDLE;
       settle <= 2'd0;
-      addr_q <= 14'd0;
-      write_q <= 1'b0;
-      wdata_q <= 32'd0;
       rdata_q <= 32'd0;
     end else begin
       state <= state_next;
       settle <= {settle[0], 1'b1};
-      if (core_taken) begin
-        addr_q <= s_ahb_haddr[15:2];
-        write_q <= s_ahb_hwrite;
-      end
-      if (raise) begin
-        wdata_q <= s_ahb_hwdata;
-      end
       if (status_read) begin
         rdata_q <= {30'd0, irq_seen, ready_seen};
       end else if (answered) begin
         rdata_q <= hs_rdata;
       end
+    end
+  end
+
+  // HELD REQUEST
+  // No reset here: a fabric reset can fall while the core is copying these after its
+  // synchronized request, and clearing them then would hand the core a mix of old and new bits.
+  always @(posedge hclk) begin
+    if (core_taken) begin
+      addr_q <= s_ahb_haddr[15:2];
+      write_q <= s_ahb_hwrite;
+    end
+    if (raise) begin
+      wdata_q <= s_ahb_hwdata;
     end
   end
 
