@@ -296,6 +296,14 @@ module ssq_exec_seq #(
   reg  [6:0]  res_word;
   reg  [9:0]  window;             // window base W, bits 10:1
 
+  // HALF 1 PRELOAD
+  wire        preload_due;        // the next bundle needs half 1 loaded before it issues
+  wire        preload;            // issue cycle that only reads W + 16 into half 1
+  wire        half1_loaded;       // half 1 holds W + 16 for the next bundle
+  wire        e1_preload;
+  wire [6:0]  row_word;           // words that an index-0 read or a preload starts from
+  wire [6:0]  row_word_next;
+
   // PIPELINE REGISTERS
   reg         e1_valid;
   reg         e1_read;
@@ -355,7 +363,7 @@ module ssq_exec_seq #(
   wire running = (state == S_RUN);
   wire bundle_close = terminal[0] & terminal[1];
   wire close_stall = close_last & bundle_close;
-  wire issue = running & ~coef_req & ~close_stall;
+  wire issue = running & ~coef_req & ~close_stall & ~preload_due;
   wire coef_slot = coef_req;
 
   // Branch point: BR_LEVEL and every level below it at their last values
@@ -410,8 +418,8 @@ module ssq_exec_seq #(
   wire [6:0] pointer_word_next = pointer[10:4] + 7'd1;
   wire [6:0] window_word_next = window[9:3] + 7'd1;
   wire [6:0] window_word_after = window[9:3] + 7'd2;
-  wire [6:0] word_low = index0_zero ? pointer[10:4] : window_word_next;
-  wire [6:0] word_high = index0_zero ? pointer_word_next : window_word_after;
+  wire [6:0] word_low = index0_zero ? row_word : window_word_next;
+  wire [6:0] word_high = index0_zero ? row_word_next : window_word_after;
   wire [2:0] pair_offset = index0_zero ? pointer[3:1] : window[2:0];
   wire [4:0] sel_base = index0_zero ? {4'd0, pointer[0]} : pointer[4:0] - {window[3:0], 1'b0};
   wire [3:0] w_off = {pair_offset, 1'b0};
@@ -653,6 +661,57 @@ module ssq_exec_seq #(
     end
   end
 
+  // HALF 1 PRELOAD
+  // At 16 lanes a level-0 index 0 bundle from odd P reaches window offset 16, which its own
+  // read does not cover. It is preceded by one issue cycle that reads W + 16 into half 1 and
+  // leaves the lanes and loops alone. The flag that asks for it is set one step ahead, from the
+  // level that advances and the pointer's low bit, so the issue decision still reads a register.
+  generate
+    if (LANES == 16) begin : g_preload
+      reg due;
+      reg loaded;
+      reg e1_read_h1;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          due <= 1'b0;
+          loaded <= 1'b0;
+        end else if (tile_start) begin
+          due <= ~cur_broadcast & cur_in_base[0];
+          loaded <= 1'b0;
+        end else if (issue) begin
+          due <= (|level) & ~broadcast & (pointer[0] ^ in_step[0]);
+          loaded <= 1'b0;
+        end else if (preload) begin
+          due <= 1'b0;
+          loaded <= 1'b1;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          e1_read_h1 <= 1'b0;
+        end else begin
+          e1_read_h1 <= preload;
+        end
+      end
+
+      assign preload_due = due;
+      assign preload = running & ~coef_req & due;
+      assign half1_loaded = loaded;
+      assign e1_preload = e1_read_h1;
+      assign row_word = due ? pointer_word_next : pointer[10:4];
+      assign row_word_next = due ? pointer[10:4] + 7'd2 : pointer_word_next;
+    end else begin : g_no_preload
+      assign preload_due = 1'b0;
+      assign preload = 1'b0;
+      assign half1_loaded = 1'b0;
+      assign e1_preload = 1'b0;
+      assign row_word = pointer[10:4];
+      assign row_word_next = pointer_word_next;
+    end
+  endgenerate
+
   // E1 AND LATER VALID BITS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -675,7 +734,7 @@ module ssq_exec_seq #(
     end else begin
       close_last <= issue & bundle_close;
       e1_valid <= issue;
-      e1_read <= issue & bundle_read;
+      e1_read <= (issue & bundle_read) | preload;
       e1_coef <= issue | (coef_slot & ~coef_we);
       if (issue) begin
         e1_cb_en <= 2'b11;
@@ -692,7 +751,7 @@ module ssq_exec_seq #(
       end
       e2_valid <= e1_valid;
       e2_h0 <= e1_valid & e1_rd_h0;
-      e2_h1 <= e1_valid & e1_rd_h1;
+      e2_h1 <= (e1_valid & e1_rd_h1) | e1_preload;
       e2_coef <= e1_coef;
       e3_valid_q <= e2_valid;
       e4_valid_q <= e3_valid_q;
@@ -743,7 +802,7 @@ module ssq_exec_seq #(
       if (issue) begin
         e1_rd_h0 <= index0_zero;
         e1_rd_h1 <= index0_one;
-        e1_first <= index0_zero;
+        e1_first <= index0_zero & ~half1_loaded;
         e1_sel_base <= sel_base;
         e1_w_off <= w_off;
         e1_load <= bundle_load;
@@ -753,7 +812,7 @@ module ssq_exec_seq #(
       end else if (coef_slot) begin
         e1_cb_addr <= coef_addr;
       end
-      if (issue & bundle_read) begin
+      if ((issue & bundle_read) | preload) begin
         e1_bank_addr <= bank_addr;
       end
       if (coef_slot & coef_we) begin
@@ -848,6 +907,12 @@ module ssq_exec_seq #(
       assert (!(issue && close_last && bundle_close)) else $error("closing bundle issued right after a closing bundle");
       assert (!(issue && coef_slot)) else $error("bundle issued in a coefficient access slot");
       assert (!(issue && !cur_broadcast && (sel_base + LANES > 32))) else $error("lane window offset past 31");
+      assert (!(issue && !broadcast && index0_zero && ({27'd0, sel_base} + LANES > 16) && !half1_loaded))
+        else $error("index-0 bundle reaches window half 1 without a preload");
+      assert (!(preload && !(index0_zero && !broadcast && ({27'd0, sel_base} + LANES > 16))))
+        else $error("preload for a bundle that stays in window half 0");
+      assert (!(preload && (issue || coef_slot))) else $error("preload shares its cycle with a bundle or a coefficient access");
+      assert (!(half1_loaded && !running)) else $error("preloaded window half 1 left without its bundle");
       assert (!(steer && !drained)) else $error("steer posted with bundles in flight");
       assert (!(tile_post && !drained)) else $error("tile posted before its last write-back");
       assert (!(in_free_push && in_free_full)) else $error("in_free pushed while full");

@@ -10,7 +10,7 @@ module ssq_xbar #(
   input  wire                e2_rd_h1,
   input  wire                e2_rd_coef,
   input  wire                e3_valid,
-  input  wire                e3_first, // the bundle is at level-0 index 0
+  input  wire                e3_first, // level-0 index 0 and half 1 not preloaded
   input  wire [4:0]          e3_sel_base,
   input  wire [3:0]          e3_w_off,
   input  wire                e3_broadcast,
