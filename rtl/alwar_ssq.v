@@ -497,6 +497,8 @@ module alwar_ssq #(
   wire        drain_slot;
   wire        reads_pending;
   wire        writes_pending;
+  wire        write_response;
+  wire [2:0]  write_bursts;
   wire        restart_wait_empty;
   wire        issue_valid;
   wire        issue_write;
@@ -553,26 +555,28 @@ module alwar_ssq #(
   );
 
   ssq_mem_arb u_arb (
-    .clk          (clk_access),
-    .rst_n        (core_rst_n),
-    .rd_req_valid (rd_req_valid),
-    .rd_req_addr  (rd_req_addr),
-    .rd_req_word  (rd_req_word),
-    .rd_req_last  (rd_req_last),
-    .rd_req_ready (rd_req_ready),
-    .wr_req_valid (wr_req_valid),
-    .wr_req_addr  (wr_req_addr),
-    .wr_req_word  (wr_req_word),
-    .wr_req_last  (wr_req_last),
-    .wr_req_ready (wr_req_ready),
-    .flush_reads  (flush_reads),
-    .issue_valid  (issue_valid),
-    .issue_write  (issue_write),
-    .issue_addr   (issue_addr),
-    .issue_word   (issue_word),
-    .issue_last   (issue_last),
-    .issue_ready  (issue_ready),
-    .arb_empty    (arb_empty)
+    .clk            (clk_access),
+    .rst_n          (core_rst_n),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_addr    (rd_req_addr),
+    .rd_req_word    (rd_req_word),
+    .rd_req_last    (rd_req_last),
+    .rd_req_ready   (rd_req_ready),
+    .wr_req_valid   (wr_req_valid),
+    .wr_req_addr    (wr_req_addr),
+    .wr_req_word    (wr_req_word),
+    .wr_req_last    (wr_req_last),
+    .wr_req_ready   (wr_req_ready),
+    .flush_reads    (flush_reads),
+    .issue_valid    (issue_valid),
+    .issue_write    (issue_write),
+    .issue_addr     (issue_addr),
+    .issue_word     (issue_word),
+    .issue_last     (issue_last),
+    .issue_ready    (issue_ready),
+    .write_response (write_response),
+    .write_bursts   (write_bursts),
+    .arb_empty      (arb_empty)
   );
 
   wire [7:0]      ib_a_en;
@@ -628,6 +632,8 @@ module alwar_ssq #(
     .drain_slot     (drain_slot),
     .reads_pending  (reads_pending),
     .writes_pending (writes_pending),
+    .write_response (write_response),
+    .write_bursts   (write_bursts),
     .ar_restart     (ar_restart),
     .axi_error      (axi_error)
   );

@@ -50,6 +50,8 @@ module ssq_axi_mgr (
   output wire          drain_slot,
   output wire          reads_pending,
   output wire          writes_pending,
+  output wire          write_response, // one-cycle pulse, the cycle after a B handshake
+  output wire [2:0]    write_bursts,   // write bursts accepted and not answered
   output wire          ar_restart,     // first arvalid cycle of a burst requested after flush_reads
   output wire          axi_error       // one-cycle pulse
 );
@@ -446,6 +448,8 @@ module ssq_axi_mgr (
   end
 
   assign writes_pending = (write_count != 3'd0);
+  assign write_response = response_seen;
+  assign write_bursts = write_count;
   assign axi_error = read_error | write_error;
 
   // CHECKS
