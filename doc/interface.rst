@@ -410,9 +410,11 @@ their last value closes the group and writes it back.
   the bundle reads the 16 pixels from W into window half 0. At level-0 index 1 it reads the 16 pixels from
   W + 16 into half 1. Other bundles read nothing, so the window holds pixels W to W + 31.
 - Lane i (0 to ``LANES`` - 1) takes the window pixel at offset x = P - W + i, or x = P - W
-  with BROADCAST set. x must stay below 32, and below 16 while level-0 index is 0,
-  because half 1 is read one bundle later. With ``LANES`` = 16 this means P is even at
-  level-0 index 0.
+  with BROADCAST set. x must stay below 32. When BROADCAST is clear and a bundle at level-0 index 0
+  reaches x = 16 or more, which happens only with ``LANES`` = 16 and odd P, the execute
+  side first spends one issue cycle that reads the 16 pixels from W + 16 into half 1. That
+  cycle does nothing in the lanes, steps no loop and is not counted in BUNDLES, though
+  CYCLES counts it.
 - Lane i multiplies its pixel by the signed 8-bit coefficient of lane i in vector C.
 - The accumulator is 24 bits, signed. A loading bundle sets it to the product. Every
   other bundle adds the product and saturates the sum to the range -8,388,608 to
@@ -450,11 +452,19 @@ descriptor therefore posts two steers, the branch's first.
 With every steer the execute side gives back every input slot that it holds or that
 waits for it in its queue, and flips its epoch. The access side then stops fetching,
 drops the data of reads already issued, takes back both input slots (a fill that ends in
-the cycle the steer is taken is not passed on), ignores tokens of the old epoch, and
-restarts its fetch loop at the named descriptor. After a branch the restart follows at
-once. After an in-place steer it waits until the out_ready queue and both arbiter queues
-are empty, no result tile is being drained, no write burst is in progress and no write
-response is outstanding.
+the cycle the steer is taken is not passed on), drops in_ready and in_free tokens of the
+old epoch, and restarts its fetch loop at the named descriptor. Because both slots come
+back, no slot is lost to a token that was in flight: an in_ready that the access side
+pushes in the cycle the steer is posted reaches execute after it has emptied its queue,
+and is dropped there by its epoch. out_ready tokens of the old epoch are drained, and
+out_free carries no epoch and is always taken.
+
+After a branch the restart follows at once. After an in-place steer it waits until
+out_ready is empty, no result tile is being drained (from the pop of its out_ready token
+to the push of its last write burst), the arbiter holds no read and no write entry, and
+no write response is outstanding. A write's entry stays in the arbiter until its
+response returns, so a tile whose bursts are answered faster than they are queued still
+holds the restart back until its last response.
 Result tiles posted before a branch are drained at the old descriptor's drain
 addresses; the drain loop moves to the named descriptor with the first result tile of
 the new epoch. After an in-place steer everything posted before it has drained, so the
@@ -488,9 +498,10 @@ Where requests meet
      - allowed; counters read as they count
    * - read and write to one address over AXI4
      - the read is issued first when both wait (read first), and a waiting read holds back
-       every write; AXI4 orders nothing between
-       the channels, so a fetch that overlaps a pending drain is only safe behind an
-       in-place steer
+       every write. A write's entry is kept in the arbiter, marked issued, from the cycle
+       the manager takes it until its response returns, and the four entries are shared by
+       waiting and issued writes. AXI4 orders nothing between the channels, so a fetch
+       that overlaps a pending drain is only safe behind an in-place steer
    * - steer and tokens in flight
      - in_ready and in_free tokens of the old epoch are dropped by their receiver, since
        the slots they name are returned by the steer, and the access side empties the
@@ -512,9 +523,16 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
   coefficient write can then have landed although the response is ERROR. Every AXI valid and ready is low, ``irq``
   falls, and all core registers, descriptors and counters return to reset values.
   Coefficients are kept (they are in SRAM).
+- A core reset must also reset the interconnect's port to this block. The block forgets
+  every beat count and every burst it had issued, so the interconnect must discard what
+  it still owed or expected on that port (read beats, the rest of a write burst, write
+  responses) and deliver none of it after ``rst_n`` rises. The integrator drives the
+  port's reset from ``rst_n`` or asserts both together.
 - Fabric in reset, core running: ``s_ahb_hreadyout`` is high, ``s_ahb_hresp`` low and
-  ``irq`` low. A transfer that has reached the core completes there and its response is
-  dropped. A stream in flight goes on. The core takes no transfer until it has seen the
+  ``irq`` low. A transfer that has reached the core completes there, with the address,
+  direction and data the fabric sent, and its response is dropped. The fabric's copies of
+  those fields have no reset, and the core copies them in the first cycle it sees the
+  synchronized request, so a reset that falls near that edge changes nothing. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
   cycles for the synchronizers to hold true samples, and only then is CORE_READY tested

@@ -131,8 +131,8 @@ Execute pipeline
      - lanes 0 to 7, then 8 to 15, registered at the result banks' port A
 
 The issue decision in E0 reads only registers: the queues' empty and full flags, each
-loop level's terminal flag, the close-after-close flag, the coefficient request and the
-sequencer state. The bundle's fields come from the loop registers as they stand, and
+loop level's terminal flag, the close-after-close flag, the preload flag, the coefficient
+request and the sequencer state. The bundle's fields come from the loop registers as they stand, and
 the decision only enables the registers, so the loop step is one add after the decision.
 Steps are stored in incremental form, which holds the rewind of the inner levels.
 
@@ -147,9 +147,14 @@ bundle at index 1 reads from W + 16 into half 1, so the window holds 32 consecut
 pixels. Lane i at tap offset dx takes pixel P + dx + i, so the window covers any
 ``LANES`` from 12 to 16 and filters up to 16 taps wide. A read lands at the end of its own
 bundle's E2, which is after the bundle before it has aligned, so the next filter row
-needs no bubble. The first bundle of a filter row can only use half 0; this is why P is
-even there at ``LANES`` = 16. A 5x5 group therefore gives ``LANES`` results every 25
-cycles.
+needs no bubble. At 16 lanes the first bundle of a row from an odd P also needs pixel
+W + 16, so it is preceded by one issue cycle that only reads W + 16 into half 1. That read
+lands after the previous bundle has aligned, so it costs one cycle per filter row from an
+odd start, and a 1x1 kernel loses nothing, because the read fills its close-after-close
+stall. The flag that asks for it is computed a bundle ahead from the step's low bit, so no
+loop adder feeds the issue decision. Below 16 lanes the offset never reaches 16 and the
+logic is not built. A 5x5 group therefore gives ``LANES`` results every 25 cycles (30
+from odd starts at 16 lanes).
 
 Write-back moves eight results a cycle, so a group takes two cycles. A closing bundle
 that follows a closing bundle in the next cycle stalls for one cycle, which lets a 1x1
@@ -201,7 +206,13 @@ between the sides through five queues:
 
 Reads are 64-byte bursts and writes 32-byte bursts. No burst crosses a 4 KB boundary.
 The arbiter takes one request a cycle and a pending read wins, as in the reference
-article's memory transfer controller.
+article's memory transfer controller. A write's entry stays in the arbiter's queue,
+marked issued, and is released in the cycle after its write response is accepted. The
+waiting writes are the unissued entries. The manager allows four write bursts
+outstanding in any case, and a full queue takes a new write in the cycle an entry is
+released, so sharing the four entries costs the drain no cycle. ECO one can then compare
+a read with every write that has not been answered, including one that left the waiting
+queue a cycle earlier.
 
 Execute steers access in two cases:
 
@@ -212,11 +223,13 @@ Execute steers access in two cases:
 
 In the cycle that it posts a steer, execute also empties its in_ready queue, gives back
 every input slot it holds, and flips its epoch. The access side stops issuing reads,
-drops the data still owed to it by counting beats, takes back both input slots, drops any
-token of the old epoch and restarts from the named descriptor. An in-place steer is
+drops the data still owed to it by counting beats, takes back both input slots, drops in_ready
+and in_free tokens of the old epoch (out_ready tokens of the old epoch are still drained)
+and restarts from the named descriptor. Taking back both slots, rather than those the
+steer names, is what keeps a slot from being lost to a token in flight. An in-place steer is
 posted only after execute has written back the last result of the tile, and the restart
-waits until out_ready is empty, the write queue is empty and no write response is
-outstanding. AXI4 does not order a read after a write on the other channel, so nothing
+waits until out_ready is empty, no result tile is being drained, the arbiter holds no
+entry and no write response is outstanding. AXI4 does not order a read after a write on the other channel, so nothing
 short of the write response is safe.
 
 Recovery budget, from the cycle the steer is posted to the first re-issued
@@ -299,7 +312,8 @@ All crossings are between the AHB interface and the core.
      - two-flop synchronizer
    * - ``hs_addr``, ``hs_write``, ``hs_wdata``
      - ``hclk`` to ``clk``
-     - held stable while ``hs_req`` is high, sampled after the synchronized request
+     - held stable while ``hs_req`` is high, and through a fabric reset (no reset), copied
+       by the core in the first cycle it sees the synchronized request
    * - ``hs_ack``
      - ``clk`` to ``hclk``
      - two-flop synchronizer
@@ -333,7 +347,16 @@ The core ignores a request level until it has seen it low after either reset, so
 reset alone can replay or invent a register write. A transfer that waits on the core
 when the core enters reset ends with ERROR, because the synchronized core-ready level
 falls. A transfer that has reached the core when the fabric enters reset completes in the
-core, and its acknowledge is dropped.
+core, and its acknowledge is dropped. The fabric's held address, direction and write data
+have no reset for that reason: cleared by the fabric's reset while the core copies them,
+they would hand the core a mix of old and cleared bits. ``hresetn`` is held low for at
+least two ``hclk`` cycles, longer than the core's two-cycle view of the request and of the
+fabric's reset state, so the fabric cannot load a new transfer into them before the core
+has either copied the old one or seen the reset.
+
+A core reset must reset the interconnect's port to this block as well (see the interface
+note). The AXI manager forgets its outstanding bursts in reset, and old read beats or a
+half-sent write burst would otherwise be taken for new ones.
 
 Floorplan
 ---------
