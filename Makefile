@@ -166,7 +166,7 @@ FORCE:
 include model/model.mk
 
 # BENCH AT 12 LANES (outside sign-off)
-include tests/lanes12.mk
+include tests/lanes.mk
 
 # PROJECT CHECKS OF THE TARGETS THAT SIGN-OFF DOES NOT MEASURE
 include scripts/checks.mk

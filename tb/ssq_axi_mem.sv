@@ -46,6 +46,7 @@ module ssq_axi_mem (
     int number;
     int epoch;
     bit loaded;
+    int generation;                  // core resets before the burst was accepted
     logic [127:0] data [4];
   } read_t;
 
@@ -54,6 +55,7 @@ module ssq_axi_mem (
     logic [127:0] data [2];
     longint due;
     int number;
+    int generation;
   } write_t;
 
   read_t reads [$];
@@ -64,6 +66,9 @@ module ssq_axi_mem (
   int writes_out;
   longint ar_new_cycle = -10;
   longint aw_new_cycle = -10;
+  int aw_since_reset = 0;
+  int w_since_reset = 0;
+  bit in_reset = 0;
 
   // previous cycle, for the stability checks
   logic        last_arvalid, last_arready, last_awvalid, last_awready, last_wvalid, last_wready;
@@ -75,6 +80,20 @@ module ssq_axi_mem (
 
   function void commit(write_t w);
     state.commit(w.address, w.data[0], w.data[1]);
+  endfunction
+
+  // READ AFTER WRITE
+  // A read burst presented while a write burst to the same 64 bytes waits for its response may
+  // be served before that write lands, since AXI4 orders nothing between the channels.
+  function void check_read_after_write(bit [31:0] address);
+    bit overlap;
+    overlap = awvalid && awaddr[31:6] == address[31:6];
+    foreach (aw_queue[i]) if (aw_queue[i][31:6] == address[31:6]) overlap = 1;
+    foreach (responses[i]) if (responses[i].address[31:6] == address[31:6]) overlap = 1;
+    if (overlap) begin
+      state.hazards++;
+      state.protocol_error($sformatf("read burst at %08h presented before the response of a write to it", address));
+    end
   endfunction
 
   initial begin
@@ -110,7 +129,19 @@ module ssq_axi_mem (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      // A core reset abandons every transfer in flight, as the interconnect would see it.
+      // PORT RESET
+      // A core reset resets the interconnect's port too, which discards whatever it still owes
+      // or expects: read beats, the rest of a half-sent write burst and write responses. A
+      // burst whose two beats were taken has reached memory and lands; only its response is lost.
+      if (!in_reset) begin
+        state.resets++;
+        state.discarded_reads += reads.size();
+        state.discarded_write_beats += w_queue.size();
+        state.discarded_responses += responses.size();
+        state.cut_write_known = w_queue.size() % 2 == 1 && aw_queue.size() > 0;
+        if (state.cut_write_known) state.cut_write_address = aw_queue[0];
+      end
+      in_reset = 1;
       foreach (responses[i]) if (state.reads_first) commit(responses[i]);
       reads.delete();
       aw_queue.delete();
@@ -118,6 +149,12 @@ module ssq_axi_mem (
       responses.delete();
       read_beat = 0;
       writes_out = 0;
+      aw_since_reset = 0;
+      w_since_reset = 0;
+      state.reads_open = 0;
+      state.read_head = -1;
+      state.write_half_sent = 0;
+      state.responses_open = 0;
       state.core_ready = 0;
       {last_arvalid, last_arready, last_awvalid, last_awready, last_wvalid, last_wready} = '0;
       awready <= 0;
@@ -128,6 +165,7 @@ module ssq_axi_mem (
       rlast <= 0;
     end else begin
       state.cycle++;
+      in_reset = 0;
 
       // PROTOCOL CHECKS
       if ($isunknown({arvalid, awvalid, wvalid}))
@@ -138,6 +176,7 @@ module ssq_axi_mem (
       // three.
       if (arvalid && !(last_arvalid && !last_arready)) begin
         ar_seen = state.cycle;
+        check_read_after_write(araddr);
         if (state.cycle - ar_new_cycle < 2) state.protocol_error("read bursts less than two cycles apart");
         ar_new_cycle = state.cycle;
       end
@@ -203,6 +242,7 @@ module ssq_axi_mem (
         r.due = state.cycle + state.rng.range(state.read_latency_min, state.read_latency_max);
         r.number = state.read_bursts;
         r.loaded = 0;
+        r.generation = state.resets;
         reads.push_back(r);
         state.read_log.push_back(araddr);
         state.read_cycles.push_back(ar_seen);
@@ -217,12 +257,19 @@ module ssq_axi_mem (
 
       // WRITE ADDRESS AND DATA
       if (awvalid && awready) begin
+        aw_since_reset++;
         aw_queue.push_back(awaddr);
         writes_out++;
         if (writes_out > 4) state.protocol_error($sformatf("%0d write bursts outstanding", writes_out));
       end
       if (wvalid && wready) begin
         w_queue.push_back({wlast, wdata});
+        w_since_reset++;
+        // The manager raises awvalid before the burst's data, so every beat has its address
+        // taken or on the bus, and a beat without one continues a burst from before a core reset.
+        if (w_since_reset > 2 * (aw_since_reset + (awvalid && !awready ? 1 : 0)))
+          state.protocol_error($sformatf("write beat %0d since the core reset with no write address for it",
+                                         w_since_reset));
       end
       while (aw_queue.size() > 0 && w_queue.size() >= 2) begin
         write_t w;
@@ -236,6 +283,7 @@ module ssq_axi_mem (
         w.data[1] = second[127:0];
         w.due = state.cycle + state.rng.range(state.write_latency_min, state.write_latency_max);
         w.number = state.write_bursts;
+        w.generation = state.resets;
         state.write_bursts++;
         state.write_log.push_back(w.address);
         state.write_data_log.push_back(w.data[0]);
@@ -248,11 +296,13 @@ module ssq_axi_mem (
       // NEXT OUTPUTS
       arready <= state.rng.chance(state.ar_ready_pct);
       awready <= state.rng.chance(state.aw_ready_pct);
-      wready <= state.rng.chance(state.w_ready_pct);
+      wready <= state.rng.chance(state.w_ready_pct) && !(state.w_half_stop && w_queue.size() % 2 == 1);
 
       if (!(rvalid && !rready)) begin
         if (reads.size() > 0 && reads[0].due <= state.cycle && state.rng.chance(state.r_valid_pct) &&
-            !(reads[0].number == state.hold_burst && state.cycle < state.hold_until)) begin
+            !(reads[0].number == state.hold_burst && read_beat >= state.hold_beats && state.cycle < state.hold_until)) begin
+          if (reads[0].generation != state.resets)
+            state.protocol_error($sformatf("read data of burst %0d from before the core reset", reads[0].number));
           if (!reads[0].loaded) begin
             for (int b = 0; b < 4; b++) reads[0].data[b] = state.peek((reads[0].address >> 4) + b);
             reads[0].loaded = 1;
@@ -272,6 +322,8 @@ module ssq_axi_mem (
 
       if (!(bvalid && !bready)) begin
         if (responses.size() > 0 && responses[0].due <= state.cycle && state.rng.chance(state.b_valid_pct)) begin
+          if (responses[0].generation != state.resets)
+            state.protocol_error($sformatf("write response of burst %0d from before the core reset", responses[0].number));
           bvalid <= 1;
           bresp <= responses[0].number == state.bresp_error_burst ? 2'b10 : 2'b00;
           bid <= responses[0].number == state.bid_error_burst ? 4'd2 : 4'd0;
@@ -281,6 +333,12 @@ module ssq_axi_mem (
           bid <= 0;
         end
       end
+
+      state.reads_open = reads.size();
+      state.read_head = reads.size() > 0 ? reads[0].number : -1;
+      state.read_beats_sent = read_beat;
+      state.write_half_sent = w_queue.size() % 2 == 1;
+      state.responses_open = responses.size();
 
       last_arvalid = arvalid;
       last_arready = arready;

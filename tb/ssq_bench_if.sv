@@ -20,4 +20,14 @@ interface ssq_bench_if (
   logic        hresp;
   logic        irq;
   logic        axi_active;      // any AXI valid or ready of the manager
+
+  // Counts kept by the probes of a build with SSQ_PROBES, which look inside the design
+  bit          probes = 0;
+  int          token_races = 0;     // in_ready pushed in the cycle the steer is pushed
+  int          steers_tile_queued = 0;
+  int          steers_tile_draining = 0;
+  int          refills = 0;         // restarts that filled slot 0 and then slot 1
+  int          drain_open_holds = 0; // in-place restart held back by the open drain alone
+  int          takes = 0;           // register requests taken by the core
+  int          fabric_reset_takes = 0; // of those, taken with hresetn already low
 endinterface

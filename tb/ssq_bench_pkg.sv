@@ -39,6 +39,11 @@ package ssq_bench_pkg;
     longint end_cycle;
   } stream_t;
 
+  // The core takes a register request about 50 to 58 ns after the transfer starts. The fabric
+  // reset sweeps cover that, from three core cycles before to two after.
+  localparam int FABRIC_SWEEP_FROM_NS = 25;
+  localparam int FABRIC_SWEEP_NS = 50;
+
   // TESTS
   // The bench drives the ports through a virtual interface, so each step below compiles once
   // however often the tests call it.
@@ -305,6 +310,8 @@ package ssq_bench_pkg;
       memory.bresp_error_burst = -1;
       memory.bid_error_burst = -1;
       memory.hold_burst = -1;
+      memory.hold_beats = 0;
+      memory.w_half_stop = 0;
       memory.rlast_noise = 0;
     endfunction
 
@@ -386,7 +393,8 @@ package ssq_bench_pkg;
       s.recovery = status;
       if (s.bundles != model.bundles) fail($sformatf("%s: BUNDLES %0d, model %0d", name, s.bundles, model.bundles));
       if (s.steers != model.steers) fail($sformatf("%s: STEERS %0d, model %0d", name, s.steers, model.steers));
-      if (s.cycles < s.bundles) fail($sformatf("%s: CYCLES %0d below BUNDLES %0d", name, s.cycles, s.bundles));
+      if (s.cycles < s.bundles + model.preloads)
+        fail($sformatf("%s: CYCLES %0d below BUNDLES %0d and %0d preload cycles", name, s.cycles, s.bundles, model.preloads));
       if (s.cycles > s.end_cycle - s.start_cycle)
         fail($sformatf("%s: CYCLES %0d, but the stream fits in %0d cycles", name, s.cycles, s.end_cycle - s.start_cycle));
       if (memory.read_cycles.size() > 0 && memory.response_cycles.size() > 0 &&
@@ -422,6 +430,13 @@ package ssq_bench_pkg;
       finish_stream(name, 0, s);
       clear_done(1);
     endtask
+
+    // A case built to make a race happen shows that it did, where the probes can see it
+    function void require_hits(string what, int count);
+      if (!bus.probes) return;
+      $display("bench: %s: %0d", what, count);
+      if (count == 0) fail({what, ": never seen"});
+    endfunction
 
     // CHECKS AGAINST THE MODEL
     function void judge(string name, string what, int differences);
@@ -667,6 +682,15 @@ package ssq_bench_pkg;
       stream_t s;
       exe_spec_t e;
       bit [7:0] c [16];
+      longint steer_cycle;
+      longint base;
+      int races;
+      int refills;
+      int draining;
+
+      races = bus.token_races;
+      refills = bus.refills;
+      draining = bus.steers_tile_draining;
 
       set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
 
@@ -802,6 +826,31 @@ package ssq_bench_pkg;
       run_stream("branch with the drain behind", 0, 0, s);
       if (model.steers != 1 || model.bundles != 4 * 8 + 6 + 2 * 45)
         fail("drain-behind case did not branch where intended");
+
+      // The same under harder write stalls and slow responses, and with the branch one tile
+      // later, so that the steer finds the old tiles' writes still going out.
+      set_memory(100, 10, 15, 100, 50, 2, 2, 20, 40, 0);
+      run_stream("branch with the drain far behind", 0, 0, s);
+      for (int g = 0; g < 8; g++) poke_pixel(IN_C + 32'h8000 + 4 * 512 + 32 * g, 0);
+      poke_pixel(IN_C + 32'h8000 + 5 * 512 + 32 * 2, 9);
+      run_stream("late branch with the drain far behind", 0, 0, s);
+      if (model.steers != 1 || model.bundles != 5 * 8 + 3 + 2 * 45)
+        fail("late drain-behind case did not branch where intended");
+      require_hits("branch steers taken with an old result tile draining", bus.steers_tile_draining - draining);
+
+      // Tile 1's last fill burst is held so that its in_ready token is pushed in the cycles
+      // around the steer, once in the steer's own push cycle. That token is dropped, both slots
+      // come back, and the restart fills slot 0 and then slot 1.
+      set_memory(100, 100, 100, 100, 100, 2, 2, 2, 2, 0);
+      mc_branch_setup(10, IN_D + 32'h4000);
+      mc_branch_run("token race calibration", -1, 0, 0, steer_cycle, s);
+      if (restart_read != 64) fail("token race: tile 1 was not fully requested before the steer");
+      base = steer_cycle;
+      for (int offset = -8; offset <= -2; offset++)
+        mc_branch_run($sformatf("tile 1 filled %0d cycles from the steer", offset), 63, int'(base) + offset, 0,
+                      steer_cycle, s);
+      require_hits("in_ready tokens pushed in the steer's push cycle", bus.token_races - races);
+      require_hits("restarts that filled slot 0 and then slot 1", bus.refills - refills);
     endtask
 
     // IN-PLACE
@@ -824,11 +873,49 @@ package ssq_bench_pkg;
       exe_spec_t e;
       acc_spec_t a;
 
-      // Reads overtake earlier writes, and a write lands only with its response 30 cycles later.
-      set_memory(100, 100, 100, 100, 100, 2, 4, 30, 30, 1);
       write_random_vectors(40, 9, 1, 7);
       write_random_vectors(50, 3, 8, 16);
       write_random_vectors(60, 1, 24, 40);
+
+      // One full result tile of 64 bursts, then an in-place pass that reads it back from its last
+      // burst down, so that the restarted fetch starts where the last writes went. First the
+      // write channels stall and each response takes 30 to 60 cycles; then responses come back
+      // at once, so that between bursts little is queued or answered while the tile still drains.
+      // The memory fails the run on any read presented before the response of a write to it.
+      e = three_by_three(40, 1);
+      e.next = 3;
+      e.last = 0;
+      write_exe(2, e);
+      write_acc(2, tile_run(IN_C, 64, 1, OUT_C, 64));
+      e = exe_blank();
+      e.count = '{2, 0, 14, 3};
+      e.in_stride = '{1, 0, 16, 256};
+      e.coef_base = 50;
+      e.coef_stride = '{1, 0, 0, 0};
+      e.res_stride = '{0, 0, 2, 30};
+      e.shift = 5;
+      e.in_place = 1;
+      e.steer_acc = 3;
+      write_exe(3, e);
+      a = acc_blank();
+      a.fetch_base = OUT_C + 2048 - 64;
+      a.fetch_count = '{31, 0, 0, 0};
+      a.fetch_stride = '{-64, 0, 0, 0};
+      a.drain_base = OUT_D;
+      a.drain_count = '{59, 0, 0, 0};
+      a.drain_stride = '{32, 0, 0, 0};
+      write_acc(3, a);
+      set_memory(100, 40, 50, 100, 100, 2, 4, 30, 60, 1);
+      run_stream("in-place read-back under write stalls", 2, 2, s);
+      if (s.recovery <= 30) fail($sformatf("RECOVERY %0d after an in-place steer under slow responses", s.recovery));
+      set_memory(100, 100, 100, 100, 100, 2, 4, 1, 1, 1);
+      run_stream("in-place read-back with fast responses", 2, 2, s);
+      set_memory(100, 60, 100, 100, 100, 2, 4, 1, 2, 1);
+      run_stream("in-place read-back with fast responses and address stalls", 2, 2, s);
+      if (memory.hazards != 0) fail("in-place reads overtook writes");
+
+      // Reads overtake earlier writes, and a write lands only with its response 30 cycles later.
+      set_memory(100, 100, 100, 100, 100, 2, 4, 30, 30, 1);
 
       // Pass 1 filters IN_A into OUT_A. Pass 2 is in place: it reads OUT_A back, three tiles of
       // 2 KB, with a 1x3 filter and drains to OUT_B.
@@ -1289,6 +1376,14 @@ package ssq_bench_pkg;
       write_acc(0, tile_run(IN_B, 64, 2, OUT_B, 64));
       run_stream("stream after core reset", 0, 0, s);
 
+      // rst_n pulses with AXI transfers cut: a read burst with two of its four beats sent and a
+      // write burst with one of its two, then a read burst with no beat sent and a write burst
+      // sent but not answered. The memory discards them, fails the run on any of their beats or
+      // responses after the release and on a write beat without its address, and the stream
+      // after the release is checked against the model.
+      reset_with_transfers("reset with a read and a write half done", 2, 1);
+      reset_with_transfers("reset with a read and a response owed", 0, 0);
+
       // rst_n falls at each point of a coefficient write's handshake. A write still waiting then
       // ends with ERROR, and lands at most once.
       reg_write(coef_address(250, 0), 32'h1357_9BDF);
@@ -1349,6 +1444,58 @@ package ssq_bench_pkg;
       core_reset_end("core reset after the release timing");
     endtask
 
+    task reset_with_transfers(input string name, input int beats_sent, input bit half_write);
+      stream_t s;
+      int polls;
+      int reads;
+      int beats;
+      int responses;
+      bit [31:0] cut_address;
+      logic [127:0] cut_data [2];
+
+      // The stuck write keeps tile 0's result slot, so tile 2 waits, but tile 1 ends and frees
+      // the input slot that tile 3's fetch takes. A held read would hold back every write, so
+      // the read cut is one of tile 3's.
+      set_memory(100, 100, 100, 100, 100, 2, 6, 2, 6, 0);
+      write_exe(0, three_by_three(40, 4));
+      write_acc(0, tile_run(IN_A, 64, 4, OUT_A + 32'h4000, 64));
+      start_stream(name, 0, 0, 1, 0, s);
+      memory.w_half_stop = half_write;
+      if (!half_write) memory.b_valid_pct = 0;
+      memory.hold_burst = 192;
+      memory.hold_beats = beats_sent;
+      memory.hold_until = 64'h7FFF_FFFF_FFFF;
+      polls = 0;
+      while (!(memory.read_head == 192 && memory.read_beats_sent == beats_sent &&
+               (half_write ? memory.write_half_sent : memory.responses_open > 0))) begin
+        @(posedge bus.clk);
+        polls++;
+        if (polls > 20000) fail({name, ": the transfers to cut never line up"});
+      end
+      reads = memory.discarded_reads;
+      beats = memory.discarded_write_beats;
+      responses = memory.discarded_responses;
+      core_reset_begin();
+      core_reset_end(name);
+      set_memory(100, 100, 100, 100, 100, 2, 6, 2, 6, 0);
+      if (memory.discarded_reads == reads ||
+          (half_write ? memory.discarded_write_beats - beats != 1 || !memory.cut_write_known
+                      : memory.discarded_responses == responses))
+        fail($sformatf("%s: the reset discarded %0d read bursts, %0d write beats and %0d responses", name,
+                       memory.discarded_reads - reads, memory.discarded_write_beats - beats,
+                       memory.discarded_responses - responses));
+      cut_address = memory.cut_write_address;
+      cut_data[0] = memory.peek(cut_address >> 4);
+      cut_data[1] = memory.peek((cut_address >> 4) + 1);
+
+      write_exe(0, three_by_three(40, 1));
+      write_acc(0, tile_run(IN_B + 32'h4000, 64, 1, OUT_B + 32'h4000, 64));
+      run_stream({name, ", then a stream"}, 0, 0, s);
+      if (memory.read_log[0] != IN_B + 32'h4000) fail($sformatf("%s: first read after the release at %08h", name, memory.read_log[0]));
+      if (half_write && (memory.peek(cut_address >> 4) !== cut_data[0] || memory.peek((cut_address >> 4) + 1) !== cut_data[1]))
+        fail($sformatf("%s: the write burst cut by the reset landed at %08h after the release", name, cut_address));
+    endtask
+
     // FABRIC RESET ALONE
     task fabric_reset_begin();
       #2.1;
@@ -1365,6 +1512,7 @@ package ssq_bench_pkg;
       ahb_result_t r;
       bit [31:0] old_value;
       bit [31:0] value;
+      int takes;
 
       set_memory(100, 100, 100, 100, 100, 2, 6, 2, 6, 0);
       write_random_vectors(40, 9, 1, 7);
@@ -1493,10 +1641,79 @@ package ssq_bench_pkg;
       end
       check_registers(0);
 
+      // hresetn falls in steps of 1 ns over the cycles around the core's take of a coefficient
+      // write, while a stream runs, so the write also waits for its issue slot. The word then
+      // holds the old or the new value, and its neighbour is untouched.
+      write_exe(0, three_by_three(40, 12));
+      write_acc(0, tile_run(IN_A, 64, 12, OUT_A, 64));
+      start_stream("stream under fabric resets", 0, 0, 1, 0, s);
+      repeat (20) @(posedge bus.hclk);
+      reg_write(coef_address(253, 1), 32'h3C3C_5A5A);
+      takes = bus.fabric_reset_takes;
+      for (int step = 0; step <= FABRIC_SWEEP_NS; step++) begin
+        old_value = model.read_register(coef_address(253, 1));
+        fabric_reset_trial(op(coef_address(253, 1), 1, old_value + 32'h0101_0101 * (step % 7 + 1)),
+                           FABRIC_SWEEP_FROM_NS + step, r);
+        ops = {op(coef_address(253, 1), 0), op(coef_address(253, 0), 0)};
+        ahb_run(ops, results);
+        if (results[0].error || results[1].error) fail("read after a fabric reset during a coefficient write got ERROR");
+        if (results[0].data != old_value && results[0].data != old_value + 32'h0101_0101 * (step % 7 + 1))
+          fail($sformatf("coefficient reads %08h after a fabric reset %0d ns into its write (old %08h)",
+                         results[0].data, FABRIC_SWEEP_FROM_NS + step, old_value));
+        if (results[1].data != model.read_register(coef_address(253, 0)))
+          fail($sformatf("neighbouring coefficient changed to %08h by a write cut by fabric reset", results[1].data));
+        model.write_register(coef_address(253, 1), results[0].data);
+      end
+      require_hits("coefficient writes taken by the core after hresetn fell", bus.fabric_reset_takes - takes);
+      reg_expect(REG_STATUS, 32'h1, 32'h1);
+      wait_stream("stream under fabric resets", 1, s);
+      finish_stream("stream under fabric resets", 0, s);
+      clear_done(1);
+
+      // The same for CTRL while idle, where the write may land
+      takes = bus.fabric_reset_takes;
+      for (int step = 0; step <= FABRIC_SWEEP_NS; step++) begin
+        old_value = model.ctrl;
+        value = old_value ^ (step % 2 ? 32'h0000_0312 : 32'h0000_0021);
+        fabric_reset_trial(op(REG_CTRL, 1, value), FABRIC_SWEEP_FROM_NS + step, r);
+        ops = {op(REG_CTRL, 0), op(exe_address(0, 10), 0)};
+        ahb_run(ops, results);
+        if (results[0].error || results[1].error) fail("read after a fabric reset during a CTRL write got ERROR");
+        if (results[0].data != old_value && results[0].data != value)
+          fail($sformatf("CTRL reads %08h after a fabric reset %0d ns into its write (old %08h, new %08h)",
+                         results[0].data, FABRIC_SWEEP_FROM_NS + step, old_value, value));
+        if (results[1].data != model.exe_reg[0][10])
+          fail($sformatf("execute descriptor 0 changed to %08h by a CTRL write cut by fabric reset", results[1].data));
+        model.write_register(REG_CTRL, results[0].data);
+      end
+      require_hits("CTRL writes taken by the core after hresetn fell", bus.fabric_reset_takes - takes);
+      check_registers(1);
+      for (int k = 0; k < 4; k++) reg_expect(coef_address(253, k), model.read_register(coef_address(253, k)));
+
       // a stream after all that
       write_exe(0, three_by_three(40, 2));
       write_acc(0, tile_run(IN_B, 64, 2, OUT_B, 64));
       run_stream("stream after fabric resets", 0, 0, s);
+    endtask
+
+    // One transfer with hresetn falling fall_ns after the transfer starts, 1 ns after an hclk
+    // edge, and released after the shortest reset
+    task fabric_reset_trial(input ahb_op_t o, input real fall_ns, output ahb_result_t r);
+      @(posedge bus.hclk);
+      #1.0;
+      fork
+        ahb_single(o, r);
+        begin
+          #(fall_ns);
+          bus.hresetn = 0;
+          bus.hsel = 0;
+          bus.htrans = 2'b00;
+          bus.hwrite = 0;
+        end
+      join
+      repeat (2) @(posedge bus.hclk);
+      #1.0;
+      bus.hresetn = 1;
     endtask
 
     // LIMITS
@@ -1699,6 +1916,43 @@ package ssq_bench_pkg;
         run_stream("window edge", 3, 3, s);
       end
 
+      // Odd starts: 5x5 groups from column 1, then a one-column kernel from odd P. At 16 lanes
+      // each bundle at level-0 index 0 takes a preload cycle first, which BUNDLES leaves out.
+      fill_pixels(IN_B + 32'h4000, 1024, 0, 4095);
+      write_random_vectors(70, 25, -20, 60);
+      e = exe_blank();
+      e.count = '{4, 4, 5, 0};
+      e.in_base = 1;
+      e.in_stride = '{1, 128, 16, 0};
+      e.coef_base = 70;
+      e.coef_stride = '{1, 5, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 9;
+      write_exe(1, e);
+      write_acc(1, tile_run(IN_B + 32'h4000, 32, 1, OUT_B + 32'h4000, 6));
+      run_stream("5x5 groups from column 1", 1, 1, s);
+      if (model.preloads != (lanes == 16 ? 30 : 0))
+        fail($sformatf("5x5 groups from column 1: the model counts %0d preloads", model.preloads));
+
+      write_random_vectors(96, 5, -20, 80);
+      e = exe_blank();
+      e.count = '{0, 4, 15, 1};
+      e.in_base = 3;
+      e.in_stride = '{0, 256, 16, 256};
+      e.coef_base = 96;
+      e.coef_stride = '{0, 1, 0, 0};
+      e.res_stride = '{0, 0, 2, 32};
+      e.shift = 8;
+      e.tiles = 1;
+      write_exe(1, e);
+      write_acc(1, tile_run(IN_D + 32'h4000, 64, 2, OUT_D + 32'h4000, 32));
+      run_stream("one-column kernel from odd P", 1, 1, s);
+      pct = 100.0 * s.bundles / s.cycles;
+      $display("bench: one-column kernel from odd P issues in %0.2f%% of cycles", pct);
+      if (model.preloads != (lanes == 16 ? s.bundles : 0))
+        fail($sformatf("one-column kernel from odd P: the model counts %0d preloads for %0d bundles", model.preloads,
+                       s.bundles));
+
       // Windows past pixel 2,047 wrap to pixel 0 of the slot. BR_COND 3 is tested at every level-0
       // end and never taken. The drain loop takes one result tile of two, so the second is
       // returned unwritten.
@@ -1756,9 +2010,6 @@ package ssq_bench_pkg;
         e.in_stride[3] = 16 * rng.range(0, 16);
         e.broadcast = rng.chance(15);
         e.in_base = rng.range(0, 40);
-        if (lanes == 16 && !e.broadcast) e.in_base &= ~1;
-        if (lanes == 16 && !e.broadcast) e.in_stride[2] = 2 * rng.range(1, 10);
-        if (lanes == 16 && !e.broadcast) e.in_stride[1] &= ~1;
         span = e.in_base + e.count[0] * e.in_stride[0] + e.count[1] * e.in_stride[1] +
                e.count[2] * e.in_stride[2] + e.count[3] * e.in_stride[3] + 32;
         if (span > bursts * 32) continue;
@@ -2152,6 +2403,12 @@ package ssq_bench_pkg;
         default:        fail({"unknown test ", test});
       endcase
       repeat (10) @(posedge bus.hclk);
+      if (bus.probes) begin
+        $display("bench: probes: %0d token races, %0d branches with a tile queued and %0d draining", bus.token_races,
+                 bus.steers_tile_queued, bus.steers_tile_draining);
+        $display("bench: probes: %0d refills, %0d drain holds, %0d takes, %0d in fabric reset", bus.refills,
+                 bus.drain_open_holds, bus.takes, bus.fabric_reset_takes);
+      end
       if (!failed) begin
         $display("bench: %s finished at %0d ns", test, $time);
         $display("BENCH PASS");

@@ -239,7 +239,9 @@ package ssq_ref_pkg;
     longint read_cycles [$];            // cycle of each read burst's first arvalid
     longint response_cycles [$];        // cycle of each write burst's response
     int hold_burst = -1;                // read burst whose data waits until hold_until
+    int hold_beats = 0;                 // beats of that burst sent before the wait
     longint hold_until = 0;
+    bit w_half_stop = 0;                // wready stays low after the first beat of a burst
     bit rlast_noise = 0;                // rlast drawn at random, since the manager ignores it
     bit [31:0] epoch_first [$];         // first read burst after each steer of the stream
     bit epoch_exact;                    // 0 when those bursts cannot be told from older reads
@@ -248,6 +250,18 @@ package ssq_ref_pkg;
     longint cycle;
     longint last_valid_cycle;
     bit core_ready;                     // HSTATUS.CORE_READY seen since the last core reset
+    int resets;                         // core resets seen
+    int discarded_reads;                // read bursts discarded by core resets
+    int discarded_write_beats;          // beats of half-sent write bursts discarded
+    int discarded_responses;
+    int hazards;                        // reads presented before an overlapping write's response
+    int reads_open;                     // read bursts accepted and not fully returned
+    int read_head;                      // number of the oldest of them
+    int read_beats_sent;                // its beats already returned
+    bit write_half_sent;                // one beat of a write burst taken, not the other
+    int responses_open;                 // write bursts complete and not answered
+    bit [31:0] cut_write_address;       // the half-sent burst of the last core reset
+    bit cut_write_known;
     int errors;
     string first_error;
 
@@ -256,6 +270,17 @@ package ssq_ref_pkg;
       cycle = 0;
       errors = 0;
       last_valid_cycle = 0;
+      resets = 0;
+      discarded_reads = 0;
+      discarded_write_beats = 0;
+      discarded_responses = 0;
+      hazards = 0;
+      reads_open = 0;
+      read_head = -1;
+      read_beats_sent = 0;
+      write_half_sent = 0;
+      responses_open = 0;
+      cut_write_known = 0;
       clear_logs();
     endfunction
 
@@ -322,6 +347,7 @@ package ssq_ref_pkg;
     bit [7:0] unknown [int unsigned];
 
     int bundles;
+    int preloads;                       // issue cycles that only load window half 1
     int steers;
     int tiles;
     int saturations;
@@ -596,6 +622,7 @@ package ssq_ref_pkg;
       int br_level;
       int br_cond;
       bit broadcast;
+      bit preloaded;
       bit [11:0] window [32];
       bit window_known [32];
       int x;
@@ -635,11 +662,22 @@ package ssq_ref_pkg;
         end
 
         // operand window
+        // At 16 lanes a bundle at level-0 index 0 from odd P reaches offset 16, so the engine
+        // spends one issue cycle before it reading half 1. That cycle is no bundle.
+        preloaded = 0;
         if (index[0] == 0) begin
           window_base = p & ~1;
           for (int k = 0; k < 16; k++) begin
             window[k] = slot[(window_base + k) & 2047];
             window_known[k] = slot_known[(window_base + k) & 2047];
+          end
+          if (lanes == 16 && !broadcast && p[0]) begin
+            preloaded = 1;
+            preloads++;
+            for (int k = 0; k < 16; k++) begin
+              window[16 + k] = slot[(window_base + 16 + k) & 2047];
+              window_known[16 + k] = slot_known[(window_base + 16 + k) & 2047];
+            end
           end
         end else if (index[0] == 1) begin
           for (int k = 0; k < 16; k++) begin
@@ -652,7 +690,7 @@ package ssq_ref_pkg;
         // lanes
         for (int i = 0; i < lanes; i++) begin
           x = broadcast ? offset : offset + i;
-          if (x >= 32 || (index[0] == 0 && x >= 16)) begin
+          if (x >= 32 || (index[0] == 0 && x >= 16 && !preloaded)) begin
             error($sformatf("descriptor %0d: lane %0d leaves the window (P %0d, x %0d, level-0 index %0d)",
                             exe, i, p, x, index[0]));
             return 0;
@@ -832,6 +870,7 @@ package ssq_ref_pkg;
       bit [31:0] control;
 
       bundles = 0;
+      preloads = 0;
       steers = 0;
       tiles = 0;
       saturations = 0;

@@ -187,6 +187,80 @@ module tb_alwar_ssq;
       fail("unknown AHB output or irq out of reset");
   end
 
+`ifdef SSQ_PROBES
+  // PROBES
+  // Built only with SSQ_PROBES, because they name signals inside the design, which a netlist
+  // does not keep. They sample at the falling clock edge, between the design's updates.
+  initial bus.probes = 1;
+
+  // Token races around a steer, and the order in which the restarted fetch fills the slots
+  int refill_step = 0;
+
+  always @(negedge clk) begin
+    if (dut.core_rst_n) begin
+      if (dut.in_ready_push && dut.steer_push) bus.token_races++;
+      if (dut.steer_pop && !dut.steer_head[4]) begin
+        if (!dut.out_ready_empty) bus.steers_tile_queued++;
+        if (dut.u_access.drain_open || dut.writes_pending) bus.steers_tile_draining++;
+      end
+      if ((dut.u_access.fetch_wait || (dut.steer_pop && dut.steer_head[4])) && dut.out_ready_empty &&
+          dut.arb_empty && !dut.writes_pending && dut.u_access.drain_open)
+        bus.drain_open_holds++;
+
+      if (dut.start) refill_step = 0;
+      if (dut.in_ready_push && refill_step > 0) begin
+        if (dut.in_ready_data[0] != refill_step - 1)
+          fail($sformatf("restarted fetch filled slot %0d as its fill %0d", dut.in_ready_data[0], refill_step));
+        if (refill_step == 2) bus.refills++;
+        refill_step = refill_step == 2 ? 0 : refill_step + 1;
+      end
+      if (dut.steer_pop) refill_step = 1;
+    end else begin
+      refill_step = 0;
+    end
+  end
+
+  // Register requests. The fabric side records the transfer whose address phase it accepts and
+  // its data one edge later; the core must copy exactly that when it takes the request.
+  bit [13:0] sent_addr;
+  bit        sent_write;
+  bit [31:0] sent_wdata;
+  bit        sent_data_due = 0;
+  bit        take_seen = 0;
+
+  function string direction(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  always @(posedge hclk) begin
+    if (sent_data_due) sent_wdata <= ahb_hwdata;
+    sent_data_due <= 0;
+    if (bus.hresetn && ahb_hsel && ahb_htrans[1] && bus.hreadyout && !ahb_hold && s_ahb_hreadyout &&
+        ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0 && ahb_haddr[15:2] != 14'h0008) begin
+      sent_addr <= ahb_haddr[15:2];
+      sent_write <= ahb_hwrite;
+      sent_data_due <= 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!dut.u_regs.rst_n) begin
+      take_seen = 0;
+    end else begin
+      if (take_seen && (dut.u_regs.req_addr != sent_addr || dut.u_regs.req_write != sent_write ||
+                        (sent_write && dut.u_regs.req_wdata != sent_wdata)))
+        fail($sformatf("core took %s %04h data %08h, the fabric sent %s %04h data %08h",
+                       direction(dut.u_regs.req_write), {dut.u_regs.req_addr, 2'b00}, dut.u_regs.req_wdata,
+                       direction(sent_write), {sent_addr, 2'b00}, sent_wdata));
+      take_seen = dut.u_regs.take;
+      if (take_seen) begin
+        bus.takes++;
+        if (!bus.hresetn) bus.fabric_reset_takes++;
+      end
+    end
+  end
+`endif
+
   initial begin
     real limit_us;
     limit_us = 4000.0;
