@@ -178,8 +178,11 @@ include scripts/checks.mk
 ci:
 	scripts/ci.sh
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff: handoff route-picture
 	status=0; \
-	signoff run signoff/alwar_ssq.toml --out build/signoff/alwar_ssq-base || status=1; \
+	signoff run signoff/alwar_ssq.toml $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-base || status=1; \
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault check-idle-power || status=1; \
 	exit $$status

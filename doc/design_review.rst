@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements
-and the plan. Each finding below gives the failing case, its severity, the fix taken
-into the plan and the specification, and the test or run that covers it. Bench runs are
-named by their plusargs (``test=...``); the runs and their status are in the README.
+The plan was reviewed against the requirements twice: before design work (DR-1 to DR-16)
+and again after the first full pass (DR-17 to DR-22, found by reading alone). Each finding
+below gives the failing case, its severity, the fix taken into the plan and the
+specification, and the test or run that covers it. Bench runs are named by their plusargs
+(``test=...``); the runs and their status are in the README. Checks marked as probes look
+inside the design, so they run in the probed builds of the bench (``make lanes13``,
+``make lanes16``), not in the sign-off bench, which sees only the ports.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,70 @@ named by their plusargs (``test=...``); the runs and their status are in the REA
      - drawing fixed; descriptor tables moved into the sequencers behind their root gates
      - floorplan picture (README); idle power 4.7% of the workload's standard-cell power
        (``make check-idle-power``)
+   * - DR-17
+     - A steer dropped every old-epoch token, so finished results and freed slots were
+       lost: an in_free or out_ready posted just before a branch, and an in_ready pushed in
+       the steer's own cycle, which the steer could not name
+     - high
+     - none needed in the design: the access side takes back both input slots on a steer
+       rather than the named ones, drops only in_ready and in_free by epoch, and drains
+       old-epoch out_ready tokens; the specification now says so in full
+     - bench ``test=branch``: the steer swept against the last fill so that an in_ready is
+       pushed in the steer's push cycle (probe hit counter), and a branch with an old result
+       tile still draining under write back-pressure (4 hits); probe that the restart fills
+       slot 0 and then slot 1; pre-branch results against the model. The Murphi message
+       model's wrong copy that frees only the named slots fails (doc/model_check.rst).
+       A result tile still queued in out_ready at a branch was never seen: the branching
+       tile needs the result slot whose drain must go first
+   * - DR-18
+     - An in-place restart could start between the pop of the result tile's out_ready and
+       the first write entering the arbiter, or between bursts answered faster than they
+       are queued
+     - high
+     - none needed in the design: the restart waits for the drain loop to finish the tile
+       as well as for empty queues and no response outstanding; write entries now also stay
+       in the arbiter until answered (DR-22)
+     - bench ``test=inplace``: a full 64-burst result tile read back at once in place, with
+       30 to 60-cycle responses, 1-cycle responses and ``awready`` at 60%; the memory fails
+       any read presented while a write to the same 64 bytes waits for its response. A
+       restart that waits only for out_ready and the drain loop fails it
+   * - DR-19
+     - At 16 lanes, a level-0 index 0 bundle from an odd start needs window offset 16, which
+       only the next bundle loads, so lane 15 took a stale pixel (and a one-column kernel
+       never loaded half 1)
+     - high
+     - fixed: a preload cycle reads W + 16 into half 1 before such a bundle; it is built
+       only at 16 lanes and costs one cycle a filter row from an odd start
+     - ``make lanes16``: ``test=limits`` (5x5 groups from column 1, a one-column kernel from
+       P = 3) and ``test=random`` with odd starts allowed, against the model; execute
+       sequencer assertions that no index-0 bundle reaches half 1 without a preload. At 13 lanes
+       the preload logic is not built
+   * - DR-20
+     - A fabric reset cleared the held request's address and data while the core was
+       copying them, so the core could write zero, or a mix of bits, to some register
+     - high
+     - fixed: the fabric's held address, direction and write data have no reset; the core
+       copies them in the first cycle it sees the synchronized request
+     - bench ``test=reset_fabric``: ``hresetn`` falls in 1 ns steps across the core's take of
+       a coefficient write during a stream and of a CTRL write while idle; probe comparing
+       what the core copied with the transfer on the bus (22 takes after the reset fell);
+       the register holds the old or the new value and its neighbours are untouched
+   * - DR-21
+     - After a core reset in mid-traffic, an interconnect that was not reset delivered old
+       read beats and completed an old write burst with new data
+     - medium
+     - specified: a core reset must also reset the interconnect's port to this block, which
+       discards the port's outstanding transfers (interface note, Resets)
+     - bench ``test=reset_core``: the memory discards on ``rst_n`` as the rule asks and fails
+       on any read beat or response from before the reset and on a write beat without its
+       address; ``rst_n`` pulsed with a read half delivered and a write burst half sent, and
+       again with a response owed, then a stream checked against the model
+   * - DR-22
+     - ECO one could not hold a read of a tile whose write had just left the write queue,
+       because its two flops cannot store the addresses of issued writes
+     - medium
+     - fixed in the base: a write's arbiter entry stays, marked issued, until its response
+       returns, so ECO one can compare reads with writes that are issued but not yet answered
+     - arbiter assertions that the issued entries equal the manager's outstanding writes
+       and that no response comes without an issued entry (every bench run); the ECO one
+       case itself is in the test plan (doc/test_plan.rst), since ECO one is not built

@@ -116,7 +116,10 @@ set cap_margin 20                      ;# percent; a routed SRAM read data net c
 # detailed routing. At 0.65, 0.5 and 0.15 above, the access sequencer overflowed by 17 tracks on
 # vertical edges, and 0.55 and 0.45 still left a few tracks in some placements.
 set layer_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.05}
-set overflow_retries 2                 ;# final routes with Metal2 and Metal3 eased by the step below
+# A gcell under a TopMetal1 strap loses about six Metal2 and six Metal4 tracks to the via stacks
+# at its rails. Where dense logic meets a strap (the access sequencer's column at x 860 um),
+# one or two tracks remained after two easing steps, and none after four.
+set overflow_retries 4                 ;# final routes with Metal2 and Metal3 eased by the step below
 set adjustment_step 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 20

@@ -44,6 +44,7 @@ early_checks() {
 }
 
 step function function_checks
+step bench_probes make lanes13
 step place make place
 step equiv make equiv
 step early early_checks
