@@ -219,19 +219,33 @@ proc dbu {value} {
   global dbu
   expr {round($value * $dbu)}
 }
-set fence [odb::dbRegion_create $block arbiter]
-$fence setRegionType INCLUSIVE
-odb::dbBox_create $fence [dbu [expr {$x1 - $arbiter_fence_margin}]] [dbu $y1] \
-  [dbu [expr {$x2 + $arbiter_fence_margin}]] [dbu [expr {$y2 + $arbiter_fence_margin}]]
-set group [odb::dbGroup_create $fence arbiter]
-foreach inst [$block getInsts] {
-  if {[string match "u_arb.*" [$inst getName]]} { $group addInst $inst }
+# The fence stops below the root gates' row, so that it leaves the lane gate's room to others.
+proc fence {name box patterns} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { $group addInst $inst }
+    }
+  }
+  puts "FENCE $name: [llength [$group getInsts]] registers"
 }
-puts "FENCE arbiter: [llength [$group getInsts]] registers"
+fence arbiter [list [expr {$x1 - $arbiter_fence_margin}] $y1 [expr {$x2 + $arbiter_fence_margin}] \
+  [expr {min($y2 + $arbiter_fence_margin, $gate_y)}]] {u_arb.*}
+
 set lane_gate [find_instance [lindex $root_gates 1] sg13g2_slgcp*]
 set lane_gate_x [microns [expr {([[$lane_gate getBBox] xMin] + [[$lane_gate getBBox] xMax]) / 2}]]
 # The gates themselves stay below the region, since a fixed cell may not stand under a blockage.
-eco_region lane_gate $lane_gate_x [expr {$gate_y + $row_height}] $eco_lane_gate
+lassign [eco_region lane_gate $lane_gate_x [expr {$gate_y + $row_height}] $eco_lane_gate] x1 y1 x2 y2
+
+# The root gates' enable registers on the running clock stand in a strip along the top of the
+# lane gate's room. Their enable paths stay short, and their leaf is the running one that ECO
+# two's flops join. The strip lies outside the partial blockage, under which the detailed placer
+# places no fenced cell.
+fence root_enables [list $x1 $y2 $x2 [expr {$y2 + $root_enable_rows * $row_height}]] $root_enable_registers
 
 # LAYERS
 set_routing_layers -signal $routing_layers

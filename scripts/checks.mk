@@ -62,9 +62,11 @@ endef
 
 .PHONY: checks checks-faults check-outline check-outline-fault check-clocks check-clocks-final check-clocks-fault
 .PHONY: check-eco-room check-eco-room-final check-eco-room-fault check-scan-shift check-scan-shift-fault
-.PHONY: idle-power-activity check-idle-power check-idle-power-fault
-checks: check-outline check-clocks check-clocks-final check-eco-room check-eco-room-final check-scan-shift
-checks-faults: check-outline-fault check-clocks-fault check-eco-room-fault check-scan-shift-fault
+.PHONY: idle-power-activity check-idle-power check-idle-power-fault check-eco-dry-run check-eco-dry-run-fault
+checks: check-outline check-clocks check-clocks-final check-eco-room check-eco-room-final check-scan-shift \
+  check-eco-dry-run
+checks-faults: check-outline-fault check-clocks-fault check-eco-room-fault check-scan-shift-fault \
+  check-eco-dry-run-fault
 
 # OUTLINE
 check-outline: $(OUTLINE_NETLIST) $(OUTLINE_DEF)
@@ -110,6 +112,19 @@ check-eco-room-fault: $(ECO_PLACED_DEF)
 	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_fault.log,ECO_DEF=$(CHECKS_DIR)/eco_room_crowded.def,\
 	  scripts/check_eco_room.tcl)
 	$(call checks_expect_fault,$(CHECKS_DIR)/logs/eco_room_fault.log,ECO_ROOM,eco arbiter: )
+
+# ECO DRY RUN
+# The bad case leaves the lane room out, so that only the packed arbiter room can fail.
+check-eco-dry-run: $(ECO_FINAL_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_dry_run.log,ECO_DEF=$(ECO_FINAL_DEF),scripts/check_eco_dry_run.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/eco_dry_run.log,ECO_DRY_RUN)
+
+check-eco-dry-run-fault: $(ECO_FINAL_DEF)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_room_packed_case.log,CASE_IN=$(ECO_FINAL_DEF) \
+	  CASE_OUT=$(CHECKS_DIR)/eco_room_packed.def,tests/cases/eco_room_packed.tcl)
+	$(call checks_openroad,$(CHECKS_DIR)/logs/eco_dry_run_fault.log,ECO_DEF=$(CHECKS_DIR)/eco_room_packed.def \
+	  ECO_ROOMS=arbiter,scripts/check_eco_dry_run.tcl)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/eco_dry_run_fault.log,ECO_DRY_RUN,eco arbiter room: )
 
 # SCAN SHIFT
 CHECKS_SCAN = python3 scripts/check_scan_shift.py --report $(SCAN_REPORT) --liberty $(CHECKS_CELL_LIBERTY) \
