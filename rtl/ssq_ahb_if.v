@@ -128,7 +128,10 @@ module ssq_ahb_if (
     endcase
   end
 
-  wire core_taken = accept & ~bad_form & ~to_hstatus & ~core_down;
+  // A fabric reset forces the state to IDLE, which would let an address phase still on the bus
+  // load the held request while the core copies it. The reset input itself blocks the load, and
+  // reaches the gate ahead of the state registers.
+  wire core_taken = accept & hresetn & ~bad_form & ~to_hstatus & ~core_down;
   wire status_read = accept & ~bad_form & to_hstatus & ~s_ahb_hwrite;
   wire raise = (state == DATA) & settled & ~ack_seen & ready_seen;
   wire answered = (state == WAIT) & ready_seen & ack_seen;

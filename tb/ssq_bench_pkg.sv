@@ -1648,6 +1648,11 @@ package ssq_bench_pkg;
       write_acc(0, tile_run(IN_A, 64, 12, OUT_A, 64));
       start_stream("stream under fabric resets", 0, 0, 1, 0, s);
       repeat (20) @(posedge bus.hclk);
+      // The whole vector is written first: a coefficient word that was never written holds
+      // whatever the SRAM powered up with, which a netlist simulation draws at random.
+      reg_write(coef_address(253, 0), 32'hA5A5_0F0F);
+      reg_write(coef_address(253, 2), 32'h0F1E_2D3C);
+      reg_write(coef_address(253, 3), 32'h4B5A_6978);
       reg_write(coef_address(253, 1), 32'h3C3C_5A5A);
       takes = bus.fabric_reset_takes;
       for (int step = 0; step <= FABRIC_SWEEP_NS; step++) begin
