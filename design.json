@@ -4,6 +4,8 @@
     "rtl/ssq_sync.v",
     "rtl/ssq_reset_sync.v",
     "rtl/ssq_clock_gate.v",
+    "rtl/ssq_hook_buf.v",
+    "rtl/ssq_hook_reg.v",
     "rtl/ssq_sram_2p256x32.v",
     "rtl/ssq_sram_1p256x64.v",
     "rtl/ssq_token_queue.v",

@@ -18,6 +18,11 @@ set row_height [expr {double([$row_height getHeight]) / $dbu}]
 
 source flow/net_procs.tcl
 
+# ECO HOOKS
+# The kept buffer and register that the ECOs re-drive keep their cells through every repair
+# from here on. They are marked only after the scan chains are stitched through them.
+foreach name $hook_cells { [$block findInst $name] setDoNotTouch 1 }
+
 # The net at the top of a clock branch (a clock gate's output or a port), and 1 where an odd
 # number of inverters lies between it and the given net
 proc branch_root {net} {

@@ -69,7 +69,9 @@ set eco_arbiter {width 80.0 rows 20 free 3100}
 set eco_lane_gate {width 60.0 rows 15 free 1600}
 set arbiter_fence_margin 80.0          ;# around the arbiter's ECO room, but for the south side
 set root_enable_rows 3
-set root_enable_registers {u_regs.busy$* u_regs.coef_busy$* u_regs.cfg_we_exec_q$* u_regs.cfg_we_acc_q$* u_regs.waking$*}
+set hook_cells {u_arb.u_read_offer.u_cell u_lane_hold.u_cell}
+set root_enable_registers {u_regs.busy$* u_regs.coef_busy$* u_regs.cfg_we_exec_q$* u_regs.cfg_we_acc_q$* u_regs.waking$*
+  u_lane_hold.*}
 
 # SCAN
 set scan_twins {

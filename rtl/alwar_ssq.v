@@ -80,6 +80,17 @@ module alwar_ssq #(
     .rst_n_out (core_rst_n)
   );
 
+  // The lane gate's later revision closes it with a registered issue stall. The register
+  // stands here on the running clock, holding 0, so that the revision only drives its input.
+  wire lane_hold;
+
+  ssq_hook_reg u_lane_hold (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (1'b0),
+    .q     (lane_hold)
+  );
+
   ssq_clock_gate u_cg_lane (
     .clk         (clk),
     .enable      (en_lane),
@@ -383,6 +394,7 @@ module alwar_ssq #(
     .steer_push     (steer_push),
     .steer_data     (steer_data),
     .coef_req       (coef_req),
+    .issue_hold     (lane_hold),
     .coef_we        (coef_we),
     .coef_addr      (coef_addr),
     .coef_word      (coef_word),

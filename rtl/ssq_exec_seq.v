@@ -35,6 +35,7 @@ module ssq_exec_seq #(
   output wire [4:0]   steer_data,      // {kind, acc_desc[1:0], slot_mask[1:0]}
   // coefficient access from AHB
   input  wire         coef_req,
+  input  wire         issue_hold,      // stall term kept for the lane gate's later revision
   input  wire         coef_we,
   input  wire [7:0]   coef_addr,
   input  wire [1:0]   coef_word,
@@ -363,7 +364,7 @@ module ssq_exec_seq #(
   wire running = (state == S_RUN);
   wire bundle_close = terminal[0] & terminal[1];
   wire close_stall = close_last & bundle_close;
-  wire issue = running & ~coef_req & ~close_stall & ~preload_due;
+  wire issue = running & ~coef_req & ~close_stall & ~preload_due & ~issue_hold;
   wire coef_slot = coef_req;
 
   // Branch point: BR_LEVEL and every level below it at their last values
@@ -697,7 +698,7 @@ module ssq_exec_seq #(
       end
 
       assign preload_due = due;
-      assign preload = running & ~coef_req & due;
+      assign preload = running & ~coef_req & due & ~issue_hold;
       assign half1_loaded = loaded;
       assign e1_preload = e1_read_h1;
       assign row_word = due ? pointer_word_next : pointer[10:4];

@@ -56,10 +56,18 @@ module ssq_mem_arb (
   wire write_empty = ~|write_used;
 
   // CHOICE
-  // A pending read always goes first
-  wire serve_write = read_empty;
+  // A pending read always goes first. The offer passes one kept buffer, the net that the
+  // write-first revision drives instead.
+  wire read_offer;
 
-  assign issue_valid = ~read_empty | (|write_waiting);
+  ssq_hook_buf u_read_offer (
+    .a (~read_empty),
+    .y (read_offer)
+  );
+
+  wire serve_write = ~read_offer;
+
+  assign issue_valid = read_offer | (|write_waiting);
   assign issue_write = serve_write;
   assign issue_addr = serve_write ? write_addrs[27*write_next +: 27] : {read_first[34:9], 1'b0};
   assign issue_word = serve_write ? write_words[8*write_next +: 8] : read_first[8:1];

@@ -261,6 +261,15 @@ module tb_alwar_ssq;
   end
 `endif
 
+  // ECO REVISIONS
+  // Checks of each revision's rule, built only into that revision's bench
+`ifdef SSQ_ECO1
+  `include "ssq_eco1_checks.svh"
+`endif
+`ifdef SSQ_ECO2
+  `include "ssq_eco2_checks.svh"
+`endif
+
   initial begin
     real limit_us;
     limit_us = 4000.0;

@@ -31,6 +31,12 @@ $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/cells.v): $(LANES_DIR
 	  'endmodule' \
 	  'module sg13g2_mux2_1 (output wire X, input wire A0, input wire A1, input wire S);' \
 	  '  assign X = S ? A1 : A0;' \
+	  'endmodule' \
+	  'module sg13g2_buf_1 (output wire X, input wire A);' \
+	  '  assign X = A;' \
+	  'endmodule' \
+	  'module sg13g2_dfrbpq_1 (output reg Q, input wire CLK, input wire D, input wire RESET_B);' \
+	  '  always @(posedge CLK or negedge RESET_B) Q <= !RESET_B ? 1'"'"'b0 : D;' \
 	  'endmodule' > $@
 
 $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/obj/Vtb_alwar_ssq): $(LANES_DIR)/lanes%/obj/Vtb_alwar_ssq: \
@@ -55,3 +61,30 @@ $(LANES_TARGETS): lanes%: $(LANES_DIR)/lanes%/obj/Vtb_alwar_ssq
 .PHONY: bench-faults
 bench-faults:
 	bash tests/bench_faults.sh $(LANES_DIR)/bench_faults
+
+# ECO BENCHES
+# Each revision's bench runs on a copy of the RTL with its patch from eco/ applied, at 13 lanes,
+# with the probes and with that revision's own checks (SSQ_ECO1 or SSQ_ECO2).
+ECO_NAMES := eco1 eco2
+
+$(foreach eco,$(ECO_NAMES),$(LANES_DIR)/$(eco)_bench/obj/Vtb_alwar_ssq): $(LANES_DIR)/%_bench/obj/Vtb_alwar_ssq: \
+  eco/%.patch $(wildcard rtl/*.v) $(LANES_BENCH) $(wildcard tb/*.svh) $(LANES_DIR)/lanes13/tb_alwar_ssq.sv \
+  $(LANES_DIR)/lanes13/cells.v
+	rm -rf $(LANES_DIR)/$*_bench
+	mkdir -p $(LANES_DIR)/$*_bench
+	cp -r rtl $(LANES_DIR)/$*_bench/rtl
+	patch -s -d $(LANES_DIR)/$*_bench -p1 < eco/$*.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_alwar_ssq \
+	  -Mdir $(@D) +define+FUNCTIONAL +define+SSQ_PROBES +define+SSQ_$$(echo $* | tr a-z A-Z) +incdir+tb \
+	  $(LANES_MODELS) $(LANES_DIR)/lanes13/cells.v $(LANES_DIR)/$*_bench/rtl/*.v $(LANES_BENCH) \
+	  $(LANES_DIR)/lanes13/tb_alwar_ssq.sv > $(LANES_DIR)/$*_bench/build.log 2>&1
+
+.PHONY: $(addsuffix -bench,$(ECO_NAMES))
+$(addsuffix -bench,$(ECO_NAMES)): %-bench: $(LANES_DIR)/%_bench/obj/Vtb_alwar_ssq
+	@failed=0; for run in $(LANES_RUNS); do \
+	  args=$$(echo "+test=$$run" | sed 's/+seed/ +seed/'); \
+	  log=$(LANES_DIR)/$*_bench/$$(echo $$run | tr '+=' '__').log; \
+	  $< $$args +period_ns=7.299 > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	  then echo "$* $$run: pass"; else echo "$* $$run: FAIL"; grep -m 1 'BENCH FAIL\|%Error' $$log; failed=1; fi; \
+	done; exit $$failed
