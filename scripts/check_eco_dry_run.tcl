@@ -33,6 +33,7 @@ if {[info exists ::env(ECO_ROOMS)] && $::env(ECO_ROOMS) ne ""} {
 set fanout_limit $leaf_size
 set margin_rows 2
 set share_limit 1.0                    ;# percent of the instances, added or moved
+set join_reach 100.0                  ;# um from a new flop to the sink where its clock taps the leaf
 
 proc clock_kind {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -303,11 +304,12 @@ foreach {label eco} $ecos {
       [llength $moved] $instances $share $share_limit]
 
     # CLOCK JOIN
-    # Each new flop takes the leaf with the sink nearest to it, since the ECO's clock wire taps
-    # that leaf's wiring there.
+    # Each new flop takes the nearest leaf that still has a free slot, measured to that leaf's
+    # nearest sink, since the ECO's clock wire taps the leaf's wiring there.
     set gate [dict get $eco clock]
     if {![dict exists $leaves $gate]} { error "no leaf below $gate" }
     set joined {}
+    set far {}
     foreach flop $flops {
       set here [center $flop]
       set best ""
@@ -326,16 +328,20 @@ foreach {label eco} $ecos {
           set spare [list $cost $net]
         }
       }
-      lassign $best cost net driver point
+      if {$spare eq ""} { error "no leaf below $gate has a free slot" }
+      lassign $spare cost net
+      set driver [[driver_of $net] getInst]
+      set point [center $driver]
       set before_join [llength [loads_of $net]]
+      if {$cost > $join_reach * $dbu} { lappend far [$flop getName] }
       [$flop findITerm CLK] connect $net
       dict lappend joined [$net getName] [$flop getName]
       puts [format "join %s: leaf %s below %s, nearest sink %.1f um away, driver %s %.1f um away, %d sinks before" \
         [$flop getName] [$net getName] $gate [microns $cost] [$driver getName] [microns [distance $here $point]] \
         $before_join]
-      if {$before_join >= $fanout_limit && $spare ne ""} {
-        puts [format "join %s: the nearest leaf with a free slot is %s, %.1f um away" [$flop getName] \
-          [[lindex $spare 1] getName] [microns [lindex $spare 0]]]
+      if {[lindex $best 1] ne $net} {
+        puts [format "join %s: the nearest leaf, %s at %.1f um, is full" [$flop getName] \
+          [[lindex $best 1] getName] [microns [lindex $best 0]]]
       }
     }
     set over {}
@@ -345,9 +351,9 @@ foreach {label eco} $ecos {
       lappend counts "$name $sinks"
       if {$sinks > $fanout_limit} { lappend over $name }
     }
-    verdict [expr {[llength $flops] > 0 && ![llength $over]}] [format \
-      "eco %s clock: %d flops on %d leaves below %s, sinks after the join: %s (limit %d)" $label \
-      [llength $flops] [dict size $joined] $gate [join $counts ", "] $fanout_limit]
+    verdict [expr {[llength $flops] > 0 && ![llength $over] && ![llength $far]}] [format \
+      "eco %s clock: %d flops on %d leaves below %s, sinks after the join: %s (limit %d), %d taps over %.0f um" \
+      $label [llength $flops] [dict size $joined] $gate [join $counts ", "] $fanout_limit [llength $far] $join_reach]
 
     # SCAN NEIGHBOURS
     set found 0
