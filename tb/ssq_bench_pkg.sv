@@ -968,6 +968,55 @@ package ssq_bench_pkg;
       write_acc(2, tile_run(OUT_C, 32, 2, OUT_C, 64));
       run_stream("in-place rewrite", 3, 3, s);
       if (model.steers != 1) fail("in-place rewrite without a steer");
+`ifdef SSQ_ECO1
+
+      // Write-first revision: result tile t writes into the 4 KB tile that input tile t + 3
+      // starts in, at other addresses and with no steer between them, so the arbiter holds those
+      // reads until the responses of the writes. The fetch waits for slots, and kernel width,
+      // group count and latency are swept so that a fetch starts in the cycle after the last
+      // waiting write to its tile is taken (DR-22). With input tile t + 2 instead, its reads come
+      // first and wait on arready while the writes arrive. Once the results go elsewhere, and
+      // arready and awready stalls let four writes wait behind a read.
+      a = acc_blank();
+      a.fetch_base = 32'h0030_0000;
+      a.fetch_stride = '{64, 0, 4096, 0};
+      a.drain_stride = '{32, 0, 4096, 0};
+      e = exe_blank();
+      e.in_stride = '{1, 0, 16, 0};
+      e.coef_base = 40;
+      e.coef_stride = '{1, 0, 0, 0};
+      e.res_stride = '{0, 0, 2, 0};
+      e.shift = 5;
+      e.tiles = 15;
+      for (int taps = 3; taps <= 4; taps++) begin
+        for (int groups = 5; groups <= 8; groups++) begin
+          a.fetch_count = '{groups / 2 + 1, 0, 15, 0};
+          a.drain_count = '{groups - 1, 0, 15, 0};
+          e.count = '{taps - 1, 0, groups - 1, 0};
+          write_exe(0, e);
+          if (taps == 3 && groups == 5) begin
+            a.drain_base = 32'h0038_0000;
+            write_acc(0, a);
+            for (int k = 0; k < 2; k++) begin
+              set_memory(1 + k, 5 + 5 * k, 100, 100, 100, 2, 4, 30, 30, 1);
+              run_stream($sformatf("four writes waiting behind a read, arready %0d%%", 1 + k), 0, 0, s);
+            end
+          end
+          a.drain_base = 32'h0030_3800;
+          write_acc(0, a);
+          for (int k = 0; k < 4; k++) begin
+            set_memory(100, 100 - 15 * k, 100 - 15 * k, 100, 100, 2 + k, 2 + k, 30, 30, 1);
+            run_stream($sformatf("tiles shared by reads and writes, %0d taps, %0d groups, latency %0d", taps, groups,
+                                 2 + k), 0, 0, s);
+          end
+          a.drain_base = 32'h0030_2800;
+          write_acc(0, a);
+          set_memory(40, 100, 100, 100, 100, 2, 4, 30, 30, 1);
+          run_stream($sformatf("reads waiting on arready as writes to their tile arrive, %0d taps, %0d groups", taps,
+                               groups), 0, 0, s);
+        end
+      end
+`endif
     endtask
 
     // AXI ERRORS AND BACK-PRESSURE
@@ -1205,6 +1254,20 @@ package ssq_bench_pkg;
       // STATUS: BUSY is read-only, DONE and AXI_ERR clear on one
       reg_write(REG_STATUS, 32'hFFFF_FFFF);
       reg_expect(REG_STATUS, 32'h0);
+`ifdef SSQ_ECO2
+
+      // A coefficient write and two reads while the lane gate is held for the first input tile
+      start_stream("coefficients with the lane gate held", 1, 1, 1, 0, s);
+      ahb_single(op(coef_address(200, 2), 1, 32'h5A3C_0FF1), r);
+      if (r.error) fail("coefficient write with the lane gate held got ERROR");
+      model.write_register(coef_address(200, 2), 32'h5A3C_0FF1);
+      ahb_writes++;
+      reg_expect(coef_address(200, 2), 32'h5A3C_0FF1);
+      reg_expect(coef_address(32, 1), model.read_register(coef_address(32, 1)));
+      wait_stream("coefficients with the lane gate held", 1, s);
+      finish_stream("coefficients with the lane gate held", 0, s);
+      clear_done(1);
+`endif
     endtask
 
     // CORE RESET ALONE
