@@ -21,6 +21,7 @@ MACRO_GDS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 include tools/equiv.mk tools/xcheck.mk
+include eco/eco.mk
 
 .PHONY: all synth synth-modules floorplan scan pdn place stitch cts groute route final gds handoff \
   congestion-map route-picture timing-report check-floorplan check-floorplan-cases picture FORCE
@@ -172,8 +173,9 @@ include tests/lanes.mk
 include scripts/checks.mk
 
 # LANDING CHECKS AND THE FULL SIGN-OFF
-# make signoff rebuilds every stage from the committed files, runs the sign-off command on the
-# base design and then the project's own checks; its failures are the next work.
+# make signoff rebuilds every stage from the committed files, lays both ECO revisions into the
+# routed base, runs the sign-off command on the base and on each revision, and then the
+# project's own checks; its failures are the next work.
 .PHONY: ci signoff
 ci:
 	scripts/ci.sh
@@ -181,8 +183,11 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-signoff: handoff route-picture
+signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff
 	status=0; \
 	signoff run signoff/alwar_ssq.toml $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-base || status=1; \
-	$(MAKE) -k checks checks-faults xcheck xcheck-fault check-idle-power || status=1; \
+	for eco in eco1 eco2; do \
+	  signoff run signoff/alwar_ssq_$$eco.toml $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-$$eco || status=1; \
+	done; \
+	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power || status=1; \
 	exit $$status

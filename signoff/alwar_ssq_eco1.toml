@@ -1,0 +1,18 @@
+include = ["signoff/alwar_ssq.limits.toml", "signoff/alwar_ssq_common.toml"]
+name = "alwar_ssq-$variant"
+design = "build/eco1/design.json"
+
+[vars]
+variant = "eco1"
+
+[files]
+synth = "build/eco1/synth.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+# The revision is laid into the routed base, whose cells, clock tree, pins and outline stay.
+[frozen]
+start = "build/alwar_ssq/final.def"
+keep = ["placement", "clock_tree", "ports", "pins", "outline"]
+except = ["eco1_*", "u_arb.tile_hold*", "u_arb.previous_head*"]
+reason = "the write-first rule's cells and its two flops are new, and the new flops join existing clock leaves"

@@ -1,0 +1,18 @@
+include = ["signoff/alwar_ssq.limits.toml", "signoff/alwar_ssq_common.toml"]
+name = "alwar_ssq-$variant"
+design = "build/eco2/design.json"
+
+[vars]
+variant = "eco2"
+
+[files]
+synth = "build/eco2/synth.v"
+def = "build/eco2/final.def"
+gds = "build/eco2/final.gds"
+
+# The revision is laid into the routed base, whose cells, clock tree, pins and outline stay.
+[frozen]
+start = "build/alwar_ssq/final.def"
+keep = ["placement", "clock_tree", "ports", "pins", "outline"]
+except = ["eco2_*", "lane_idle_count*", "lane_recovery*"]
+reason = "the lane gate's closing logic and its three flops are new, and the new flops join existing clock leaves"
