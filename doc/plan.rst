@@ -416,6 +416,11 @@ These are the figures of run r06. The die area is fixed from here on, and a goal
 - Two ECO regions, sized from the ECOs: at least 3,100 um2 free by the arbiter and
   1,600 um2 free by the lane root gate's enable logic, kept by partial placement
   blockages. Clock leaves in both regions take at most six sinks.
+- The arbiter's cells are fenced around its room, up to the root gates' row. The root gates'
+  enable registers on the running clock (``busy``, ``coef_busy``, the two descriptor-write
+  flags, ``waking``) and the kept register ``u_lane_hold`` are fenced in a strip of three rows
+  along the top of the lane room, so that a running-clock leaf with spare slots lies beside the
+  room that ECO two fills.
 
 Power grid
 ----------
@@ -454,6 +459,78 @@ tiles. The fetch of the next tile (4 KB, 256 beats) and the drain of the last (2
 beats) overlap the 1,600 cycles, so issue is lost only between tiles. The bench prints
 ``FIGURE issue_pct``, which must be at least 90.
 
+ECO hooks
+---------
+
+Each ECO changes one function of the base, and in a flat netlist that function has no net of
+its own. The base therefore gives each ECO a kept cell to re-drive, so that an ECO adds cells
+and reconnects a few pins, and leaves every other cell and wire of the base as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in the base
+     - re-driven by
+   * - ``u_arb.u_read_offer`` (buffer)
+     - carries "a read is queued", which selects read or write for the AXI manager
+     - ECO one, which withholds the offer while a write must go first
+   * - ``u_lane_hold`` (register on the running clock)
+     - holds 0; its output is a stall term of the issue decision
+     - ECO two, whose closed state it becomes
+
+ECO two also re-drives the enable pin of the lane root gate. Both kept cells are marked
+do-not-touch in the layout once the scan chains are stitched, so repair neither removes
+nor moves them.
+
+ECO revisions
+-------------
+
+Both revisions start from the signed-off base database, each on its own. The RTL change of
+each is a patch in eco/, applied to a copy of rtl/; the revision's netlist comes from
+synthesizing that copy, and the layout edit takes from it only the logic behind the
+re-driven pins (flow/eco.tcl, scripts/eco_cone.py). Existing placement and the clock tree
+stay frozen, new flops join an existing leaf of the right clock and the nearest scan chain,
+and only the touched nets are routed again.
+
+ECO one (``eco1``) serves a write first in two cases. The read at the head of the
+arbiter's queue is held while any write entry in use, waiting or issued, lies in the same
+4 KB tile (address bits 31:12, which no burst crosses), and a write is offered whenever all
+four entries wait. A held read is not offered: a waiting write goes in its place, and with
+none waiting nothing is issued. An entry stays in use until the cycle after its write
+response, so a held read raises ``m_axi_arvalid`` only after the last response to its
+tile. The tile compare is registered, so the read-or-write choice reads flops only. Its
+flop, ``tile_hold``, is also set for the cycle after a write push and after a cycle with
+the read queue empty while an entry was in use, and the second flop, ``previous_head``,
+keeps the last cycle's read pointer, so that a read that has just become the head waits
+one cycle while any entry is in use. Only in those cycles could the registered compare
+miss a match, so no read is offered while its tile has a write in use. The hold cannot
+deadlock, because no write waits for a read: issued writes are answered, waiting writes
+issue while the read is held, and the drain loop keeps pushing. The extra hold cycles cost
+no read bandwidth, since the AXI manager takes a read at most every second cycle, and with
+no entry in use there are none, so the recovery bound and the in-place restart are
+unchanged. The four 20-bit compares make the revision about 175 gates and two flops,
+above the 120 gates first estimated; comparing fewer address bits would hold reads that
+need no holding.
+
+ECO two (``eco2``) holds the lane gate closed with the kept register ``u_lane_hold``,
+whose output is also a stall term of issue. The gate's enable becomes BUSY or execute
+active while the hold is clear, or a coefficient access in flight, so an access from AHB
+opens the gate whatever the hold. A cycle is quiet when BUSY is set, E1 (bundle and read
+flag), E2 to E6 and W1 to W3 are empty, and the execute sequencer is neither running nor
+draining nor waiting with an input slot held or a token in in_ready. The hold is set after
+a quiet cycle in which a steer is posted, or after four quiet cycles in a row, and stays
+set while the cycles stay quiet. Three new flops on the running clock keep the state, a
+two-bit count of quiet cycles and a recovery bit. A tile can start only in a cycle that is
+not quiet, so the hold is clear from the next cycle, the first in which a bundle can
+issue. The gate samples its enable high while the clock is low in that cycle and gives the
+lanes an edge at its end, one cycle before the bundle's first need at the end of E1. START
+is taken with BUSY low in the cycle before, and a branch test happens while draining, so
+neither finds the gate held. DR-6 cannot occur: in the cycle before the hold is set every
+stage is empty and nothing can enter E1, because issue and the preload read need the run
+state, and while the hold stays set the sequencer stays out of it and the hold itself
+stalls issue.
+
 RTL freeze
 ----------
 
@@ -461,4 +538,6 @@ The RTL was frozen at commit 878339f, after the full sign-off runs had called fo
 changes (the faults the bench found, the AHB decode of the bench's inputs, the release
 timing of rready and bready). From then on CI runs coverage as well as the bench and
 mutants, and a change to rtl/ needs its reason from a report, a review finding or a
-failing test.
+failing test. Since then rtl/ has changed for the second review of the plan (DR-19, DR-20 and
+DR-22 of doc/design_review.rst), for a held-request load seen in the simulation of a fabric
+reset, and for the ECO hooks above, which the ECO dry run called for.

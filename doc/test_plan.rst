@@ -79,35 +79,47 @@ Other checks
      - four-state simulation of the netlist: no control output is unknown after reset
    * - ``make model``
      - the two Murphi protocol models pass and ten wrong copies fail
+   * - ``make eco1-bench``, ``make eco2-bench``
+     - every run on each ECO revision's RTL, with the probes and the revision's own checks
+   * - ``make check-eco-dry-run``
+     - each ECO's size of cells placed in its room on the routed base with no instance
+       moved, new flops joined to leaves with free slots, nearest scan chains found
 
 ECO revisions
 -------------
 
-Neither ECO is built yet. Each will get a build of the bench with its patch applied, all
-twelve runs passing against a reference model that follows its rule, and the cases below.
+Each revision has a build of the bench with its patch applied (``make eco1-bench``,
+``make eco2-bench``): all twelve runs, the probes, and the revision's own checks
+(tb/ssq_eco1_checks.svh, tb/ssq_eco2_checks.svh). The sign-off command runs the plain
+twelve runs on each revision's RTL and netlists as well.
 
 ECO one, write first:
 
-- four writes waiting: the next request is a write although a read waits;
-- a pending read whose 64-byte address holds a queued write: the write goes first and the
-  read is held until that write's response;
-- a read of tile T that enters the read queue one cycle after the last write to T has left
-  the waiting queue, with 30-cycle responses: its ``arvalid`` follows that write's
-  response (DR-22, which the retained issued entries make possible);
-- a read held behind a matching write never deadlocks when the write queue is full;
-- the in-place firmware flow of the workload with its steer removed, against the model.
+- no read is offered while a write entry in use, waiting or issued, lies in its 4 KB tile;
+- when four writes wait, a write is offered;
+- a held read is offered within 16 cycles once nothing in its tile is in use, and no read
+  stays held 300 cycles while no write is taken or answered;
+- a read that enters the read queue the cycle after the last waiting write to its tile was
+  taken raises ``arvalid`` only after that write's response (DR-22), with 30-cycle
+  responses; ``test=inplace`` gains about fifty streams in which result tile t writes into
+  the tile that input tile t + 3 reads, and fails if the case or four waiting writes were
+  never seen;
+- four bad copies of the revision (tests/cases/bench_eco1_*.patch) fail these checks.
 
 ECO two, lane gate (DR-6):
 
-- an in-place steer with the lane pipeline full: the previous tile's results are written
-  and its out_ready is posted;
-- the end of a stream: DONE rises with the gate closed only after E6 and write-back;
-- a branch at an inner level during recovery;
-- an assertion that a closed gate means an empty pipeline and no issue, and the recovery
-  bound of six cycles;
-- idle power with the gate closing after four idle cycles.
+- whenever the hold is set, E1 to E6 and write-back are empty and no bundle issues;
+- no lane-clock user finds the clock stopped, and a held gate reopens within two cycles of
+  a tile becoming possible;
+- hit counters, each failing its run if never seen: an in-place steer with a full
+  pipeline, the end of a stream with the gate held, a branch inside a tile during
+  recovery, and a coefficient access while held;
+- the closed cycles and lane clock edges of each run are printed as figures.
 
-For both, an ECO dry run on the signed-off base database places the new cells in the
-reserved room with no instance moved, joins the new flops to existing leaves of the right
-gate and to the nearest scan chain (DR-10, DR-11), and the sign-off variant's frozen
-checks hold the rest of the layout.
+Not covered: the in-place flow of the workload with its steer removed under ECO one,
+because without a steer the reference model cannot tell which data the fetch sees.
+
+For both, the ECO dry run on the signed-off base (``make check-eco-dry-run``) places each
+revision's size of cells in its room with no instance moved and joins the new flops to
+leaves with free slots (DR-10, DR-11), and the revision's own sign-off checks that the base
+placement, clock tree, ports, pins and outline are unchanged but for the new cells.
