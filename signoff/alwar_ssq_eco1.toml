@@ -14,5 +14,5 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/alwar_ssq/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "outline"]
-except = ["eco1_*", "u_arb.tile_hold*", "u_arb.previous_head*"]
-reason = "the write-first rule's cells and its two flops are new, and the new flops join existing clock leaves"
+except = ["u_arb.tile_hold*", "u_arb.previous_head*"]
+reason = "the write-first rule adds two flops, which join existing clock leaves; new cells move no base cell"

@@ -14,5 +14,5 @@ gds = "build/eco2/final.gds"
 [frozen]
 start = "build/alwar_ssq/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "outline"]
-except = ["eco2_*", "lane_idle_count*", "lane_recovery*"]
-reason = "the lane gate's closing logic and its three flops are new, and the new flops join existing clock leaves"
+except = ["lane_idle_count*", "lane_recovery*"]
+reason = "the lane gate's closing logic adds three flops, which join existing clock leaves; new cells move no base cell"
