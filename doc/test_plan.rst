@@ -73,8 +73,8 @@ Other checks
      - every run at 12 and 16 lanes with the probes; at 16 the preload of window half 1
        (DR-19) is built and used
    * - ``make bench-faults``
-     - six bad copies of the RTL or the memory model (tests/cases/bench_*.patch), each
-       failing its run with the expected message
+     - twelve bad copies of the RTL, the memory model or an ECO revision
+       (tests/cases/bench_*.patch), each failing its run with the expected message
    * - ``make xcheck``
      - four-state simulation of the netlist: no control output is unknown after reset
    * - ``make model``
@@ -108,13 +108,17 @@ ECO one, write first:
 
 ECO two, lane gate (DR-6):
 
-- whenever the hold is set, E1 to E6 and write-back are empty and no bundle issues;
+- whenever the hold is set, E1 to E6 and write-back are empty and no bundle issues, and
+  once set it stays set while the cycles stay quiet;
 - no lane-clock user finds the clock stopped, and a held gate reopens within two cycles of
   a tile becoming possible;
 - hit counters, each failing its run if never seen: an in-place steer with a full
   pipeline, the end of a stream with the gate held, a branch inside a tile during
   recovery, and a coefficient access while held;
-- the closed cycles and lane clock edges of each run are printed as figures.
+- the closed cycles and lane clock edges of each run are printed as figures;
+- two bad copies of the revision (its recovery closure stuck off, its hold register held
+  in reset) fail these checks; the sign-off bench, which sees only the ports, catches
+  neither.
 
 Not covered: the in-place flow of the workload with its steer removed under ECO one,
 because without a steer the reference model cannot tell which data the fetch sees.

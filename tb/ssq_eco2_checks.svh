@@ -20,6 +20,11 @@
   // Open in the base, closed by the hold
   wire eco2_closed = dut.en_lane & ~dut.lane_open;
 
+  // A quiet cycle, as the specification defines it
+  wire eco2_quiet = dut.u_regs.busy & ~eco2_pipe_busy & (dut.u_exec.state != 3'd4) & (dut.u_exec.state != 3'd5) &
+                    ~eco2_tile_due;
+  bit  eco2_held_quiet = 0;
+
   // Counts
   longint eco2_lane_edges = 0;
   longint eco2_edges_seen = 0;
@@ -54,6 +59,7 @@
 
   always @(negedge clk) begin
     if (!dut.core_rst_n) begin
+      eco2_held_quiet = 0;
       eco2_wanted_seen = 0;
       eco2_hold_seen = 0;
       eco2_closed_at_end = 0;
@@ -85,6 +91,12 @@
       if (eco2_start_cycle >= 0 && eco2_cycle - eco2_start_cycle > 150000)
         fail($sformatf("stream not ended 150000 cycles after START (lane hold %b, last set %0d cycles ago)",
                        dut.lane_hold, eco2_cycle - eco2_hold_cycle));
+
+      // Once set, the hold stays set while the cycles stay quiet: busy, the pipeline and
+      // write-back empty, the sequencer neither running nor draining, and no tile due
+      if (eco2_held_quiet && !dut.lane_hold)
+        fail("lane gate hold let go in a quiet cycle");
+      eco2_held_quiet = dut.lane_hold && eco2_quiet;
 
       eco2_wanted_seen = eco2_lane_wanted;
       eco2_closed_seen = eco2_closed;

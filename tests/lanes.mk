@@ -8,6 +8,7 @@
 LANES_DIR    ?= build
 LANES_WIDTHS := 12 13 16
 LANES_TARGETS := $(addprefix lanes,$(LANES_WIDTHS))
+LANES_DEFINES ?=
 LANES_RUNS   ?= workload idle branch inplace axi ahb reset_core reset_fabric limits random mc random+seed=2
 LANES_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_MODELS := $(LANES_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -42,7 +43,8 @@ $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/cells.v): $(LANES_DIR
 $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/obj/Vtb_alwar_ssq): $(LANES_DIR)/lanes%/obj/Vtb_alwar_ssq: \
   $(LANES_DIR)/lanes%/tb_alwar_ssq.sv $(LANES_DIR)/lanes%/cells.v $(wildcard rtl/*.v) $(LANES_BENCH)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_alwar_ssq \
-	  -Mdir $(LANES_DIR)/lanes$*/obj +define+FUNCTIONAL +define+SSQ_PROBES $(LANES_MODELS) $(LANES_DIR)/lanes$*/cells.v \
+	  -Mdir $(LANES_DIR)/lanes$*/obj +define+FUNCTIONAL +define+SSQ_PROBES $(LANES_DEFINES) +incdir+tb \
+	  $(LANES_MODELS) $(LANES_DIR)/lanes$*/cells.v \
 	  $(wildcard rtl/*.v) $(LANES_BENCH) $(LANES_DIR)/lanes$*/tb_alwar_ssq.sv > $(LANES_DIR)/lanes$*/build.log 2>&1
 
 .PHONY: $(LANES_TARGETS)
