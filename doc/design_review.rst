@@ -60,8 +60,11 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
      - ECO two could stop the lane clock with bundles in flight
      - high
      - the gate closes only with E1 to E6 and write-back empty and no issue possible
-     - ECO two bench cases (in-place steer with a full pipeline, end of stream, branch at
-       an inner level) with an assertion; not covered yet, because ECO two is not built
+     - ``make eco2-bench``: assertion that a held gate means E1 to E6 and write-back empty
+       and no issue, on every run; hit counters for an in-place steer with a full pipeline
+       (5), the end of a stream with the gate held (20 over three runs), a branch inside a
+       tile during recovery (13) and a coefficient access while held (3); recovery 4 and 5
+       cycles
    * - DR-7
      - Single-bundle groups overran write-back
      - medium
@@ -87,16 +90,20 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
      - two regions sized from the ECOs: 3,100 um2 by the arbiter, 1,600 um2 by the lane
        gate enable
      - floorplan check in CI and ``make check-eco-room``: 6,048 and 3,402 um2 free on the
-       placed and final layouts (r06); the ECO dry run is not made, the ECOs are not built
+       placed and final layouts (r12); ``make check-eco-dry-run`` on the final layout (r12):
+       122 and 43 cells placed in the rooms with 0 instances moved; the real revisions
+       (r12): 186 and 52 cells added, 0 moved, resized or removed
    * - DR-11
      - A frozen clock tree with full leaves left no room for new flops
      - medium
      - leaves in the two ECO regions take at most six sinks, spare fanout on reset and
        scan-enable trees there
-     - ``make check-clocks`` on the final layout (r06): 12 and 14 leaves in the two rooms,
-       none over six sinks, 22 and 24 free slots on the gated branches; the reset, test and
-       scan-enable trees at most six there. The ungated ``clk`` branch has 2 free slots by
-       the arbiter and 11 by the lane gate
+     - ``make check-clocks`` on the final layout (r12): 17 and 15 leaves in the two rooms,
+       none over six sinks. The first dry run found no running-clock leaf within 170 um of
+       the lane room, so the root gates' enable registers now stand beside it. In the real
+       revisions (r12) ECO one's two flops join two ``clk_access`` leaves (7 sinks each
+       after the join, taps 10 and 11 um away), and ECO two's three flops join two
+       running-clock leaves (8 and 4 sinks after the join, taps 6 to 70 um away)
    * - DR-12
      - An 80 um channel was all halo, so DOUT wires reached 390 to 820 um
      - medium
@@ -196,5 +203,7 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
      - fixed in the base: a write's arbiter entry stays, marked issued, until its response
        returns, so ECO one can compare reads with writes that are issued but not yet answered
      - arbiter assertions that the issued entries equal the manager's outstanding writes
-       and that no response comes without an issued entry (every bench run); the ECO one
-       case itself is in the test plan (doc/test_plan.rst), since ECO one is not built
+       and that no response comes without an issued entry (every bench run); ``make
+       eco1-bench``: the read's ``arvalid`` follows the write's response in the case
+       itself (8 hits in ``test=inplace``), and a copy of ECO one that ignores issued
+       entries fails

@@ -98,3 +98,53 @@ standard-cell and macro area.
      - 0
      - 1,987,503
      - r08_clean_signoff_pass.rst
+   * - r09
+     - review fixes (working tree)
+     - GDS after global route stopped on overflow
+     - +0.403 (flow)
+     - 0
+     - +0.106 (flow)
+     - 2, then 0 with four easing steps
+     - 0
+     - not measured
+     - r09_review_fixes_overflow.rst
+   * - r10
+     - f50ee98, clean checkout
+     - GDS, full sign-off: gatesim failed
+     - +0.105
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,985,931
+     - r10_gatesim_unwritten_coefficient.rst
+   * - r11
+     - 29ede9a, clean checkout
+     - GDS, full sign-off: gatesim failed
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - r10_gatesim_unwritten_coefficient.rst
+   * - r12
+     - 096fc4a, clean checkout; sign-off configuration of 9233320
+     - GDS, SIGNOFF PASS, own checks
+     - +0.526
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,989,632
+     - r12_base_signoff.rst
+   * - r13
+     - 73b167a, on the r12 base
+     - ECO one SIGNOFF PASS; ECO two failed mutants only
+     - +0.190 / +0.525
+     - 0
+     - +0.085 / +0.086
+     - 0
+     - 0
+     - see record
+     - r13_eco_signoff.rst

@@ -6,16 +6,56 @@ alwar_ssq-base,bench_issue_pct,97.65
 alwar_ssq-base,bench_pointwise_issue_pct,42.71
 alwar_ssq-base,bench_workload_end_ns,244113
 alwar_ssq-base,bench_workload_start_ns,19734
-alwar_ssq-base,cell_area_um2,645943
-alwar_ssq-base,core_area_um2,4.14097e+06
-alwar_ssq-base,die_area_um2,4.19403e+06
-alwar_ssq-base,excepted_endpoints,10056
+alwar_ssq-base,cell_area_um2,648071
+alwar_ssq-base,core_area_um2,4.14179e+06
+alwar_ssq-base,die_area_um2,4.19486e+06
+alwar_ssq-base,excepted_endpoints,9944
 alwar_ssq-base,exceptions,10
-alwar_ssq-base,hold_slack_ns,0.084175
+alwar_ssq-base,hold_slack_ns,0.085493
 alwar_ssq-base,max_delays_ns,7
 alwar_ssq-base,period_ns,7.299
-alwar_ssq-base,power_mw,67.3753
-alwar_ssq-base,setup_slack_ns,0.174007
-alwar_ssq-base,synth_cells,33092
-alwar_ssq-base,timed_endpoints,30589
-alwar_ssq-base,wire_length_um,4.11971e+06
+alwar_ssq-base,power_mw,65.6637
+alwar_ssq-base,setup_slack_ns,0.525511
+alwar_ssq-base,synth_cells,33111
+alwar_ssq-base,timed_endpoints,30541
+alwar_ssq-base,wire_length_um,3.77262e+06
+alwar_ssq-eco1,bench_cycles,30721
+alwar_ssq-eco1,bench_idle_end_ns,40133
+alwar_ssq-eco1,bench_idle_start_ns,20133
+alwar_ssq-eco1,bench_issue_pct,97.65
+alwar_ssq-eco1,bench_pointwise_issue_pct,42.71
+alwar_ssq-eco1,bench_workload_end_ns,244113
+alwar_ssq-eco1,bench_workload_start_ns,19734
+alwar_ssq-eco1,cell_area_um2,650274
+alwar_ssq-eco1,core_area_um2,4.14179e+06
+alwar_ssq-eco1,die_area_um2,4.19486e+06
+alwar_ssq-eco1,excepted_endpoints,9948
+alwar_ssq-eco1,exceptions,10
+alwar_ssq-eco1,hold_slack_ns,0.085493
+alwar_ssq-eco1,max_delays_ns,7
+alwar_ssq-eco1,period_ns,7.299
+alwar_ssq-eco1,power_mw,65.7023
+alwar_ssq-eco1,setup_slack_ns,0.190284
+alwar_ssq-eco1,synth_cells,33220
+alwar_ssq-eco1,timed_endpoints,30553
+alwar_ssq-eco1,wire_length_um,3.78473e+06
+alwar_ssq-eco2,bench_cycles,30721
+alwar_ssq-eco2,bench_idle_end_ns,40133
+alwar_ssq-eco2,bench_idle_start_ns,20133
+alwar_ssq-eco2,bench_issue_pct,97.65
+alwar_ssq-eco2,bench_pointwise_issue_pct,42.71
+alwar_ssq-eco2,bench_workload_end_ns,244113
+alwar_ssq-eco2,bench_workload_start_ns,19734
+alwar_ssq-eco2,cell_area_um2,648672
+alwar_ssq-eco2,core_area_um2,4.14179e+06
+alwar_ssq-eco2,die_area_um2,4.19486e+06
+alwar_ssq-eco2,excepted_endpoints,9950
+alwar_ssq-eco2,exceptions,10
+alwar_ssq-eco2,hold_slack_ns,0.085543
+alwar_ssq-eco2,max_delays_ns,7
+alwar_ssq-eco2,period_ns,7.299
+alwar_ssq-eco2,power_mw,65.3667
+alwar_ssq-eco2,setup_slack_ns,0.525494
+alwar_ssq-eco2,synth_cells,33042
+alwar_ssq-eco2,timed_endpoints,30561
+alwar_ssq-eco2,wire_length_um,3.7962e+06
