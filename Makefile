@@ -183,11 +183,21 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
+# The three sign-off runs go side by side, each with its own log, while the own checks run.
+SIGNOFF_RUNS := base:signoff/alwar_ssq.toml eco1:signoff/alwar_ssq_eco1.toml eco2:signoff/alwar_ssq_eco2.toml
+
 signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/alwar_ssq.toml $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-base || status=1; \
-	for eco in eco1 eco2; do \
-	  signoff run signoff/alwar_ssq_$$eco.toml $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-$$eco || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  ( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-$${run%%:*} \
+	    > build/signoff/alwar_ssq-$${run%%:*}.log 2>&1 ) & \
 	done; \
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power || status=1; \
+	wait; \
+	for run in $(SIGNOFF_RUNS); do \
+	  log=build/signoff/alwar_ssq-$${run%%:*}.log; \
+	  grep -E '^(PASS|FAIL|ERROR) ' $$log; tail -1 $$log; \
+	  tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	exit $$status
