@@ -66,5 +66,7 @@ when the lane clock stops, and the command's equivalence proof left both undecid
 test of the sign-off bench can catch them. The revision's probed bench catches both (make
 bench-faults): the first made the bench add a check that the hold, once set, stays set
 while the cycles stay quiet; the second leaves the DR-6 hit counters unreached. The item
-stands in signoff/pending as a 'tool:' row, so ECO two is open on that item alone. Not run:
+stands in signoff/pending as a 'tool:' row. With it, a repeated run on the same build
+(f937e8d) ended ``SIGNOFF OPEN alwar_ssq-eco2 (not signed off): 29 passed; open:
+mutants``, its figures within 2% of the recorded ones. Not run:
 the idle-power simulation on either revision, and a picture of the rooms after the edit.
