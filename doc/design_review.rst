@@ -122,7 +122,7 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
      - The token protocol had no model
      - medium
      - two Murphi models before the RTL of those units
-     - ``make model``: both models pass, ten wrong copies fail (doc/model_check.rst); they
+     - ``make model``: both models pass, ten wrong copies fail (Protocol model check); they
        were written alongside the RTL, not before it
    * - DR-15
      - Accumulator and rounding widths: saturation makes the result depend on tap order,
@@ -150,7 +150,7 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
        pushed in the steer's push cycle (probe hit counter), and a branch with an old result
        tile still draining under write back-pressure (4 hits); probe that the restart fills
        slot 0 and then slot 1; pre-branch results against the model. The Murphi message
-       model's wrong copy that frees only the named slots fails (doc/model_check.rst).
+       model's wrong copy that frees only the named slots fails (Protocol model check).
        A result tile still queued in out_ready at a branch was never seen: the branching
        tile needs the result slot whose drain must go first
    * - DR-18

@@ -539,5 +539,6 @@ changes (the faults the bench found, the AHB decode of the bench's inputs, the r
 timing of rready and bready). From then on CI runs coverage as well as the bench and
 mutants, and a change to rtl/ needs its reason from a report, a review finding or a
 failing test. Since then rtl/ has changed for the second review of the plan (DR-19, DR-20 and
-DR-22 of doc/design_review.rst), for a held-request load seen in the simulation of a fabric
-reset, and for the ECO hooks above, which the ECO dry run called for.
+DR-22 of the design review), for a held-request load seen in the simulation of a fabric
+reset, and for the ECO hooks above, without which each ECO edit would have had to rebuild
+logic cones of the base.

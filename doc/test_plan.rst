@@ -58,7 +58,7 @@ Runs
        an in-place pass
    * - ``mc``
      - one case for each counterexample of the deliberately wrong protocol models
-       (doc/model_check.rst)
+       (Protocol model check)
 
 Other checks
 ------------
