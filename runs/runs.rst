@@ -148,3 +148,13 @@ standard-cell and macro area.
      - 0
      - see record
      - r13_eco_signoff.rst
+   * - r14
+     - acebe2a, clean checkout
+     - GDS of all three, base and ECO one SIGNOFF PASS, ECO two OPEN, own checks
+     - +0.526 / +0.190 / +0.525
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,989,632 (base)
+     - r14_clean_signoff_all.rst
