@@ -1,5 +1,5 @@
 r10 and r11: netlist simulation reads a coefficient that was never written
-=======================================================================
+==========================================================================
 
 Runs r10 (clean checkout of f50ee98, the review fixes) and r11 (clean checkout of 29ede9a,
 with the root gates' enable registers fenced by the lane room) each ran ``make signoff``

@@ -1,5 +1,5 @@
 r12: base revision after the second review, with ECO hooks, signed off
-=====================================================================
+======================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of 096fc4a: the fixes of
 DR-19, DR-20 and DR-22, the held-request gating, the enable-register fence by the lane

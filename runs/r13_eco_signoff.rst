@@ -1,5 +1,5 @@
 r13: both ECO revisions laid into the r12 base and signed off
-==============================================================
+=============================================================
 
 In the clean checkout of r12, updated to 73b167a, ``make eco1 eco2 eco1-handoff
 eco2-handoff`` laid both revisions into the routed base of r12 (about 70 s each), and

@@ -1,5 +1,5 @@
 r14: make signoff from a clean checkout, base and both ECO revisions
-===================================================================
+====================================================================
 
 One ``make signoff`` (no ``--record``) ran from a clean checkout of acebe2a. It built the
 base to GDS and its hand-off views, laid both ECO revisions into the routed base with
