@@ -37,6 +37,6 @@ endef
 # $(call run_layout,STAGE[,LOG,SETTINGS]) runs flow/STAGE.tcl on the checkpoints in $(BUILD), into
 # logs/LOG.log (logs/STAGE.log by default), with SETTINGS added to its environment.
 define run_layout
-	$(call timed,$(BUILD)/logs/$(or $(2),$(1)).log,env BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(3) \
+	$(call timed,$(BUILD)/logs/$(or $(2),$(1)).log,env BUILD_DIR=$(BUILD) THREADS=$(THREADS) VARIANT_SETTINGS=$(VARIANT_SETTINGS) $(3) \
 	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl)
 endef

@@ -1,5 +1,5 @@
 POPPY ?= poppy
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_BENCH := tests/xcheck/tb_xcheck.sv
 XCHECK_FAULT := tests/cases/xcheck_wlast_no_reset.patch
 XCHECK_THREADS := 4
@@ -21,7 +21,7 @@ XCHECK_MODEL_ARGS := -DFUNCTIONAL $(filter-out %/sg13g2_stdcell.v,$(XCHECK_MODEL
 # and leaves its exit code in NAME.code.
 define xcheck_sim
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(3) $(XCHECK_MODEL_ARGS) $(XCHECK_BENCH) $(2) > $(XCHECK_DIR)/$(1).f
+	@printf '%s\n' -DSSQ_DUT=$(DESIGN) $(3) $(XCHECK_MODEL_ARGS) $(XCHECK_BENCH) $(2) > $(XCHECK_DIR)/$(1).f
 	@start=$$(date +%s); \
 	timeout $(XCHECK_TIMEOUT_S) $(POPPY) sim -f $(XCHECK_DIR)/$(1).f --top tb_xcheck --seed 1 \
 	  --threads $(XCHECK_THREADS) > $(XCHECK_DIR)/$(1).log 2>&1; \
