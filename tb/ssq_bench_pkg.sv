@@ -239,6 +239,7 @@ package ssq_bench_pkg;
       model.reset_registers();
       ahb_writes = 0;
       $display("bench: LANES %0d, test %s, seed %0d", lanes, test, seed);
+      $display("FIGURE lanes %0d", lanes);
     endtask
 
     // PROGRAMMING

@@ -78,7 +78,11 @@ module tb_alwar_ssq;
     ahb_hold <= bus.hold;
   end
 
-  alwar_ssq dut (
+  // The block is alwar_ssq; a derivative's bench names its own top through SSQ_DUT (design_x16.json).
+`ifndef SSQ_DUT
+`define SSQ_DUT alwar_ssq
+`endif
+  `SSQ_DUT dut (
     .clk             (clk),
     .rst_n           (bus.rst_n),
     .hclk            (hclk),

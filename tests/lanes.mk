@@ -3,7 +3,7 @@
 # bench top with the parameter set on dut, made in the build folder, and SSQ_PROBES adds the
 # checks and hit counts that name signals inside dut. Behavioural models of the two library
 # cells in the RTL are written there too, because the kit's cell models do not run in Verilator.
-# make lanes13 runs the sign-off width with the probes.
+# make lanes13 runs the block's sign-off width with the probes, make lanes16 the derivative's.
 
 LANES_DIR    ?= build
 LANES_WIDTHS := 12 13 16
@@ -17,10 +17,14 @@ LANES_MODELS := $(LANES_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 $(LANES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LANES_BENCH  := $(filter-out tb/tb_alwar_ssq.sv,$(shell cat tb/bench.f))
 
+# Sixteen lanes run the derivative's own top, the others the block's with LANES set on dut.
+lanes_hash := \#
+lanes_dut = $(if $(filter 16,$(1)),alwar_ssq_x16,alwar_ssq $(lanes_hash)(.LANES($(1))))
+
 $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/tb_alwar_ssq.sv): $(LANES_DIR)/lanes%/tb_alwar_ssq.sv: tb/tb_alwar_ssq.sv
 	mkdir -p $(@D)
-	sed 's/^  alwar_ssq dut (/  alwar_ssq #(.LANES($*)) dut (/' $< > $@
-	grep -q 'LANES($*)' $@
+	sed 's/^  `SSQ_DUT dut (/  $(call lanes_dut,$*) dut (/' $< > $@
+	grep -q '^  $(call lanes_dut,$*) dut ($$' $@
 
 $(foreach width,$(LANES_WIDTHS),$(LANES_DIR)/lanes$(width)/cells.v): $(LANES_DIR)/lanes%/cells.v:
 	mkdir -p $(@D)

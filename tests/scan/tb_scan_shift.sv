@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The block's top unless a derivative's is defined
+`ifndef SSQ_DUT
+`define SSQ_DUT alwar_ssq
+`endif
+
 // Shifts a pattern through every scan chain of the netlist and checks the scan outputs.
 module tb_scan_shift;
   localparam int CHAINS = 8;
@@ -10,7 +15,7 @@ module tb_scan_shift;
   wire  [7:0] scan_out;
 
   // Both clocks shift together, with resets released and every clock gate open.
-  alwar_ssq dut (
+  `SSQ_DUT dut (
     .clk       (clk),
     .hclk      (clk),
     .rst_n     (1'b1),

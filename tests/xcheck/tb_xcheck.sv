@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The block's top unless a derivative's is defined
+`ifndef SSQ_DUT
+`define SSQ_DUT alwar_ssq
+`endif
+
 module tb_xcheck;
 
   // CLOCKS AND RESETS
@@ -45,7 +50,7 @@ module tb_xcheck;
   logic        ahb_write = 1'b0;
   logic [31:0] ahb_wdata = '0;
 
-  alwar_ssq dut (
+  `SSQ_DUT dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .hclk            (hclk),
