@@ -1,17 +1,23 @@
 DESIGN := alwar_ssq
+DESIGN_JSON := design.json
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
 FLOW_SDC := constraints/alwar_ssq_flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# A derivative's layout settings, read after flow/settings.tcl (empty for the block)
+VARIANT_SETTINGS :=
+SETTINGS := flow/settings.tcl $(VARIANT_SETTINGS)
+# A derivative whose settings build the reset tree stitches after that stage (RESET_TREE=1).
+RESET_TREE :=
+STITCH_FROM := $(if $(RESET_TREE),reset_tree,place)
 
-# The design's file list comes from design.json where it exists.
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
-  'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+# The design's file list comes from its design.json.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 include tools/tools.mk
 
 # Views that the routing stages and the GDS merge read
-ROUTE_COMMON := flow/settings.tcl flow/timing_summary.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES)
+ROUTE_COMMON := $(SETTINGS) flow/timing_summary.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES)
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,15 +59,17 @@ endef
 $(BUILD)/synth.md5: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 $(BUILD)/floorplan.md5: $(BUILD)/synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings.tcl $(SDC_FILES))
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
 $(BUILD)/scan.md5: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/scan.tcl flow/settings.tcl)
+	$(call stamp,$(filter-out FORCE,$^) flow/scan.tcl $(SETTINGS))
 $(BUILD)/pdn.md5: $(BUILD)/scan.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/pdn.tcl flow/settings.tcl)
+	$(call stamp,$(filter-out FORCE,$^) flow/pdn.tcl $(SETTINGS))
 $(BUILD)/place.md5: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/settings.tcl $(SDC_FILES))
-$(BUILD)/stitch.md5: $(BUILD)/place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/stitch.tcl flow/net_procs.tcl flow/settings.tcl $(SDC_FILES))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl $(SETTINGS) $(SDC_FILES))
+$(BUILD)/reset_tree.md5: $(BUILD)/place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/reset_tree.tcl flow/net_procs.tcl $(SETTINGS) $(SDC_FILES))
+$(BUILD)/stitch.md5: $(BUILD)/$(STITCH_FROM).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/stitch.tcl flow/net_procs.tcl $(SETTINGS) $(SDC_FILES))
 $(BUILD)/cts.md5: $(BUILD)/stitch.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/net_procs.tcl $(ROUTE_COMMON))
 $(BUILD)/groute.md5: $(BUILD)/cts.odb FORCE
@@ -74,7 +82,7 @@ $(BUILD)/gds.md5: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def flow/merge_gds.py)
 $(BUILD)/handoff.md5: $(BUILD)/final.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/final.spef flow/handoff.tcl flow/timing_model.tcl \
-	  flow/settings.tcl $(SDC_FILES))
+	  $(SETTINGS) $(SDC_FILES))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -89,6 +97,8 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.md5
 	$(call run_layout,pdn)
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run_layout,place)
+$(BUILD)/reset_tree.odb: $(BUILD)/reset_tree.md5
+	$(call run_layout,reset_tree)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.md5
 	$(call run_layout,stitch)
 $(BUILD)/cts.odb: $(BUILD)/cts.md5
@@ -165,6 +175,38 @@ timing-report: $(BUILD)/final.odb
 	@cat $(BUILD)/reports/mode_timing_func.rpt $(BUILD)/reports/mode_timing_shift.rpt
 
 FORCE:
+
+# SIXTEEN-LANE DERIVATIVE
+# The same flow and checks on the derivative's own top, build folder and settings. Its layout
+# targets are those above, run through X16_MAKE.
+X16 := DESIGN=alwar_ssq_x16 DESIGN_JSON=design_x16.json VARIANT_SETTINGS=flow/settings_x16.tcl RESET_TREE=1 \
+  BUILD=build/alwar_ssq_x16 CHECKS_DIR=build/checks_x16
+X16_MAKE = $(MAKE) --no-print-directory $(X16)
+.PHONY: x16 x16-handoff x16-place x16-reports check-derived
+x16:
+	$(X16_MAKE) gds route-picture
+x16-handoff:
+	$(X16_MAKE) handoff
+x16-place:
+	$(X16_MAKE) build/alwar_ssq_x16/reset_tree.odb
+x16-reports:
+	$(X16_MAKE) report-channels report-bank-reads
+
+# The derivative's top is written from the block's; the committed copy must be what it writes.
+check-derived:
+	@scripts/derive_top.sh 16 alwar_ssq_x16 | cmp - rtl/alwar_ssq_x16.v && echo "rtl/alwar_ssq_x16.v is current"
+
+# The project's own checks and their bad cases on the derivative, into build/checks_x16 (the
+# four-state reset check too). The ECO checks (check-eco-room, check-eco-dry-run) are the block's.
+X16_CHECKS := check-outline check-floorplan check-clocks check-clocks-final check-scan-shift xcheck \
+  check-reset-release check-reset-tree check-idle-power check-views
+X16_FAULTS := check-outline-fault check-floorplan-cases check-clocks-fault check-scan-shift-fault xcheck-fault \
+  check-reset-release-fault check-reset-tree-fault check-idle-power-fault check-views-fault
+.PHONY: x16-checks x16-checks-faults
+x16-checks:
+	$(X16_MAKE) -k XCHECK_DIR='$$(CHECKS_DIR)/xcheck' $(X16_CHECKS)
+x16-checks-faults:
+	$(X16_MAKE) -k XCHECK_DIR='$$(CHECKS_DIR)/xcheck' OUTLINE_FAULT_DEF=tests/cases/outline_square_x16.def $(X16_FAULTS)
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk

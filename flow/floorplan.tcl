@@ -167,6 +167,55 @@ foreach column [list $west_column $east_column] {
   }
 }
 
+# REGISTERS AT THE BANKS' PINS
+# The registers that take a listed bank's DOUT are fenced into the rows kept open at its pin
+# edge, so that the 5.4 ns read leaves the rest of the cycle to a short wire. Their D inputs are
+# found by following each DOUT net forward through the enable logic.
+proc dout_registers {macro} {
+  set found {}
+  foreach pin [$macro getITerms] {
+    if {![string match *_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set frontier [list [$pin getNet]]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {[regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} {
+            if {[[$load getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} continue
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  dict values $found
+}
+
+foreach name $dout_fenced_banks {
+  set macro [find_instance $name]
+  set box [$macro getBBox]
+  set depth [expr {$channel_pin_rows * $row_height}]
+  if {[is_pins_up $macro]} {
+    set y1 [expr {[microns [$box yMax]] + $pin_edge_halo}]
+  } else {
+    set y1 [expr {[microns [$box yMin]] - $pin_edge_halo - $depth}]
+  }
+  set registers [dout_registers $macro]
+  set region [odb::dbRegion_create $block ${name}_dout]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {round($y1 * $dbu)}] [$box xMax] [expr {round(($y1 + $depth) * $dbu)}]
+  set group [odb::dbGroup_create $region ${name}_dout]
+  foreach inst $registers { $group addInst $inst }
+  puts [format "DOUT REGISTERS %s: %d in %.2f to %.2f" $name [llength $registers] $y1 [expr {$y1 + $depth}]]
+}
+
 # PINS
 set middle [snap_down [expr {($core_llx + $core_urx) / 2.0}] 0 $site_width]
 set_io_pin_constraint -pin_names [port_names $south_clock_pins] \
@@ -178,7 +227,7 @@ set_io_pin_constraint -pin_names [port_names $south_write_pins] \
 set band_top [expr {$column_bottom - 2 * $pin_edge_halo}]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[expr {$core_lly + 10}]-$band_top
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:[expr {$core_lly + 10}]-$band_top
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_spacing
 
 # ROOT CLOCK GATES
 # The three root gates stand side by side above the clk pin, where the tree's root buffer goes.

@@ -133,13 +133,27 @@ proc spare_tree_fanout {roots} {
     foreach net [tree_nets $root] {
       set loads [loads_of $net]
       if {[llength $loads] <= $eco_leaf_size || [net_region $net] eq ""} continue
+      # A tree built and kept by its own stage leaves its spare slots at its leaves.
+      if {[$net isDoNotTouch]} continue
       set driver [driver_of $net]
       set master [[ord::get_db] findMaster sg13g2_buf_2]
       if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         set master [[$driver getInst] getMaster]
       }
       set ordered [lsort -integer -index 0 [lmap load $loads { list [lindex [center [$load getInst]] 0] $load }]]
+      set kept [lmap entry [lrange $ordered 0 $eco_leaf_size-2] { lindex $entry 1 }]
       set moved [lmap entry [lrange $ordered $eco_leaf_size-1 end] { lindex $entry 1 }]
+      # A kept cell's pin stays, and the nearest kept load that may move goes in its place.
+      foreach load $moved {
+        if {![[$load getInst] isDoNotTouch]} continue
+        set index [lsearch -exact $moved $load]
+        for {set other [expr {[llength $kept] - 1}]} {$other >= 0} {incr other -1} {
+          if {![[[lindex $kept $other] getInst] isDoNotTouch]} break
+        }
+        if {$other < 0} { error "every load of [$net getName] in its ECO region is kept" }
+        set moved [lreplace $moved $index $index [lindex $kept $other]]
+        set kept [lreplace $kept $other $other $load]
+      }
       set buffer [odb::dbInst_create $block $master [unused_name "[$net getName]_eco_buffer"]]
       set new_net [odb::dbNet_create $block [unused_name "[$net getName]_eco"]]
       [$buffer findITerm A] connect $net

@@ -39,6 +39,7 @@ set pin_edge_halo 10.0
 set full_halo 40.0
 set back_to_back_gap 7.56              ;# between macro edges without pins
 set channel_pin_rows 4                 ;# rows left open beside each pin edge
+set dout_fenced_banks {}               ;# banks whose DOUT registers are fenced at the pin edge
 
 # Column order from north to south; a bank with its pins up faces the bank above across a channel.
 set west_column {u_ib0 u_ib1 u_ib2 u_ib3 u_cb0 u_rb0 u_rb1}
@@ -59,6 +60,7 @@ set east_pins {scan_en test_mode scan_in* scan_out*}
 set axi_span 640.0                     ;# each AXI group, either side of clk
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
+set pin_spacing {}                     ;# options of the pin placer, which packs pins at two tracks
 
 # ROOT CLOCK GATES AND ECO ROOM
 set root_gates {u_cg_access u_cg_lane u_cg_exec}
@@ -100,6 +102,14 @@ set sram_strap_pitch 20.0
 set place_density 0.45
 set place_timing_driven 1
 
+# RESET TREE
+# A derivative may distribute the core reset as a balanced tree, built in a stage of its own
+# between placement and stitching (flow/reset_tree.tcl).
+set reset_tree 0
+set reset_tree_fanout 8                ;# the library's fanout limit
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}   ;# from the leaves up
+set reset_tree_spread 1.0              ;# ns, arrival spread over the sinks that make check-reset-tree allows
+
 # CLOCK TREE
 # The tree is built with six sinks a leaf at most, the ECO regions' limit, everywhere. Leaves of
 # eight split afterwards in the regions hung new buffers on parents up to 400 um away, which
@@ -133,3 +143,9 @@ set routed_hold_margin 0.06            ;# after extraction; sign-off read SRAM h
 set routed_cap_margin 12               ;# percent; sign-off's slow corner takes 1.12 times the extracted capacitance
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# DERIVATIVES
+# A derivative's settings (VARIANT_SETTINGS, such as flow/settings_x16.tcl) follow and change only
+# what differs from the block's.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/place.odb
+read_db $build_dir/[expr {$reset_tree ? "reset_tree" : "place"}].odb
 read_sdc $flow_sdc
 source $rc_script
 set_dont_use $dont_use_cells

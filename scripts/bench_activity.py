@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--bench", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
+    parser.add_argument("--dut", default="alwar_ssq", help="top module of the netlist")
     parser.add_argument("--harness", default="scripts/activity_main.cpp")
     parser.add_argument("--runs", nargs="+", default=list(RUN_TESTS), choices=list(RUN_TESTS))
     parser.add_argument("--period-ns", default="7.299")
@@ -119,7 +120,8 @@ def main():
     objects = build / "obj"
     started = time.monotonic()
     code = run(["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
-                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_alwar_ssq", "-Mdir", str(objects),
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_alwar_ssq", f"-DSSQ_DUT={args.dut}",
+                "-Mdir", str(objects),
                 "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
                 "--output-split", "20000", "--output-split-cfuncs", "2000",
                 *args.bench, *map(str, models), *args.models, args.netlist, args.harness],

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--bench", default="tests/scan/tb_scan_shift.sv")
+    parser.add_argument("--dut", default="alwar_ssq", help="top module of the netlist")
     parser.add_argument("--build", default="build/checks/scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
@@ -94,8 +95,8 @@ def main():
     # BUILD AND RUN
     binary = build / "obj" / "Vtb_scan_shift"
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--top-module", "tb_scan_shift", "-Mdir", str(build / "obj"), "-j", str(args.threads),
-         args.bench, *map(str, models), *args.models, args.netlist],
+         "--top-module", "tb_scan_shift", f"-DSSQ_DUT={args.dut}", "-Mdir", str(build / "obj"),
+         "-j", str(args.threads), args.bench, *map(str, models), *args.models, args.netlist],
         build / "verilate.log", args.timeout)
     text_lengths = ",".join(str(lengths[k][0]) for k in range(CHAINS))
     run([str(binary), f"+lengths={text_lengths}"], build / "shift.log", args.timeout)

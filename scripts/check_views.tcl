@@ -12,7 +12,7 @@ set corner $::env(VIEWS_CORNER)
 # The views stay within 10 ps of the open timer at every corner, while the RC of another corner
 # moves the port arcs by up to 130 ps.
 set tolerance 0.015                    ;# ns, at every arc
-set endpoints 50                       ;# worst ends of each path group searched for an arc
+set endpoints 10000                    ;# ends of each path group searched for an arc; one clock's ends filled 50
 
 # LIBERTY VIEW
 # The view as a dict: templates {NAME {var1 VARIABLE index1 VALUES ...}}, pins {PIN CAPACITANCE}

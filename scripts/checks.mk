@@ -23,6 +23,7 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 
 OUTLINE_NETLIST ?= $(BUILD)/scan.v
 OUTLINE_DEF ?= $(BUILD)/pdn.def
+OUTLINE_FAULT_DEF ?= tests/cases/outline_square.def
 CLOCKS_DEF ?= $(BUILD)/cts.def
 CLOCKS_FINAL_DEF ?= $(BUILD)/final.def
 CLOCKS_FINAL_SPEF ?= $(BUILD)/final.spef
@@ -44,7 +45,7 @@ endef
 
 # $(call checks_openroad,LOG,VARIABLES,SCRIPT)
 checks_openroad = $(call checks_run,$(1),env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-  THREADS=$(CHECKS_THREADS) $(2) $(OPENROAD) -no_init -exit $(3))
+  THREADS=$(CHECKS_THREADS) BUILD_DIR=$(BUILD) VARIANT_SETTINGS=$(VARIANT_SETTINGS) $(2) $(OPENROAD) -no_init -exit $(3))
 
 # $(call checks_expect_pass,LOG,NAME) passes on exit 0 with the check's own pass line.
 define checks_expect_pass
@@ -77,7 +78,7 @@ check-outline: $(OUTLINE_NETLIST) $(OUTLINE_DEF)
 
 check-outline-fault: $(OUTLINE_NETLIST)
 	$(call checks_openroad,$(CHECKS_DIR)/logs/outline_fault.log,OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
-	  OUTLINE_DEF=tests/cases/outline_square.def,scripts/check_outline.tcl)
+	  OUTLINE_DEF=$(OUTLINE_FAULT_DEF),scripts/check_outline.tcl)
 	$(call checks_expect_fault,$(CHECKS_DIR)/logs/outline_fault.log,OUTLINE,aspect: )
 
 # CLOCK TREE
@@ -129,7 +130,7 @@ check-eco-dry-run-fault: $(ECO_FINAL_DEF)
 
 # SCAN SHIFT
 CHECKS_SCAN = python3 scripts/check_scan_shift.py --report $(SCAN_REPORT) --liberty $(CHECKS_CELL_LIBERTY) \
-  --models $(CHECKS_SRAM_MODELS) --threads $(CHECKS_THREADS)
+  --models $(CHECKS_SRAM_MODELS) --dut $(DESIGN) --threads $(CHECKS_THREADS)
 
 check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT)
 	$(call checks_run,$(CHECKS_DIR)/logs/scan_shift.log,$(CHECKS_SCAN) --netlist $(SCAN_NETLIST) \
@@ -146,7 +147,7 @@ check-scan-shift-fault: $(SCAN_DEF) $(SCAN_REPORT)
 # IDLE POWER (outside CI)
 # The testbench runs on the final netlist twice for each window, the windows side by side. The
 # revisions run the same check on their own layouts (eco1-idle-power and eco2-idle-power).
-BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 ACTIVITY_DIR := $(CHECKS_DIR)/activity
 POWER_RUNS := workload idle recovery
 POWER_ACTIVITY = WORKLOAD_SAIF=$(ACTIVITY_DIR)/workload.saif IDLE_SAIF=$(ACTIVITY_DIR)/idle.saif \
@@ -156,7 +157,7 @@ idle-power-activity: $(ACTIVITY_DIR)/activity.done
 $(ACTIVITY_DIR)/activity.done: $(POWER_NETLIST) $(BENCH_FILES) scripts/bench_activity.py scripts/activity_main.cpp \
     scripts/cell_models.py
 	@rm -f $@
-	python3 scripts/bench_activity.py --netlist $(POWER_NETLIST) --bench $(BENCH_FILES) \
+	python3 scripts/bench_activity.py --netlist $(POWER_NETLIST) --bench $(BENCH_FILES) --dut $(DESIGN) \
 	  --liberty $(CHECKS_CELL_LIBERTY) --models $(CHECKS_SRAM_MODELS) --threads $(CHECKS_THREADS) \
 	  --runs $(POWER_RUNS) --build $(ACTIVITY_DIR)
 	touch $@
@@ -247,3 +248,47 @@ check-reset-release-fault: $(BUILD)/final.def $(BUILD)/handoff/$(DESIGN)_fast.sp
 	  echo "RESET_RELEASE fault: the bad case fails as it should"; else \
 	  echo "RESET_RELEASE fault: the bad case did not fail for its reason, see $(CHECKS_DIR)/logs/reset_release_fault.log"; \
 	  exit 1; fi
+
+# RESET TREE
+# A balanced core reset, where the flow builds one (RESET_TREE=1): every sink at one depth, the
+# spread bounded, recovery at the slow corner and removal at the fast one, each corner in its own
+# session with its SPEF. The block's released layout, whose reset repair buffered as it came,
+# is the bad case.
+RESET_TREE_BAD ?= build/alwar_ssq
+
+# $(call checks_tree,LOG,FOLDER,DESIGN,CORNER)
+checks_tree = $(call checks_openroad,$(CHECKS_DIR)/logs/$(1).log,TREE_DEF=$(2)/final.def \
+  TREE_SPEF=$(2)/handoff/$(3)_$(4).spef TREE_CORNER=$(4) TREE_REPORT=$(CHECKS_DIR)/$(1).rpt,\
+  scripts/check_reset_tree.tcl)
+
+.PHONY: check-reset-tree check-reset-tree-fault
+check-reset-tree: $(BUILD)/final.def $(BUILD)/handoff/$(DESIGN)_slow.spef $(BUILD)/handoff/$(DESIGN)_fast.spef
+	$(call checks_tree,reset_tree_slow,$(BUILD),$(DESIGN),slow)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/reset_tree_slow.log,RESET_TREE)
+	$(call checks_tree,reset_tree_fast,$(BUILD),$(DESIGN),fast)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/reset_tree_fast.log,RESET_TREE)
+
+check-reset-tree-fault:
+	$(call checks_tree,reset_tree_fault,$(RESET_TREE_BAD),alwar_ssq,slow)
+	@if [ "$$(cat $(CHECKS_DIR)/logs/reset_tree_fault.log.code)" = 1 ] && \
+	  grep -q "^FAIL depth: " $(CHECKS_DIR)/logs/reset_tree_fault.log; then \
+	  echo "RESET_TREE fault: the bad case fails as it should"; else \
+	  echo "RESET_TREE fault: the bad case did not fail for its reason, see $(CHECKS_DIR)/logs/reset_tree_fault.log"; \
+	  exit 1; fi
+
+# FLOORPLAN AND READ REPORTS
+# Figures for the plan: the macro columns, each channel's tracks after the grid and the lane room,
+# and the worst read of each coefficient bank at the slow corner.
+.PHONY: report-channels report-bank-reads
+report-channels: $(BUILD)/pdn.def
+	@rm -f $(BUILD)/reports/channels.rpt
+	$(call checks_openroad,$(BUILD)/logs/report_channels.log,CHANNELS_DEF=$(BUILD)/pdn.def \
+	  CHANNELS_REPORT=$(BUILD)/reports/channels.rpt,scripts/report_channels.tcl)
+	@test "$$(cat $(BUILD)/logs/report_channels.log.code)" = 0 && test -s $(BUILD)/reports/channels.rpt
+
+report-bank-reads: $(BUILD)/final.def $(BUILD)/handoff/$(DESIGN)_slow.spef
+	@rm -f $(BUILD)/reports/bank_reads.rpt
+	$(call checks_openroad,$(BUILD)/logs/report_bank_reads.log,READS_DEF=$(BUILD)/final.def \
+	  READS_SPEF=$(BUILD)/handoff/$(DESIGN)_slow.spef READS_BANKS="u_cb0 u_cb1" \
+	  READS_REPORT=$(BUILD)/reports/bank_reads.rpt,scripts/report_bank_reads.tcl)
+	@test "$$(cat $(BUILD)/logs/report_bank_reads.log.code)" = 0 && test -s $(BUILD)/reports/bank_reads.rpt

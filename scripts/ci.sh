@@ -43,6 +43,18 @@ early_checks() {
   verdict "$out/early.verdict"
 }
 
+x16_function_checks() {
+  signoff run signoff/alwar_ssq_x16.toml --only lock,design,bench -j 8 --out "$out/x16_function" \
+    | tee "$out/x16_function.verdict"
+  verdict "$out/x16_function.verdict"
+}
+
+x16_early_checks() {
+  signoff run signoff/alwar_ssq_x16.toml --early build/alwar_ssq_x16/reset_tree.def -j 8 --out "$out/x16_early" \
+    | tee "$out/x16_early.verdict"
+  verdict "$out/x16_early.verdict"
+}
+
 step function function_checks
 step bench_probes make lanes13
 step place make place
@@ -52,6 +64,10 @@ step floorplan make check-floorplan
 step floorplan_faults make check-floorplan-cases
 step reset_x make xcheck
 step reset_x_fault make xcheck-fault
+step x16_derived make check-derived
+step x16_function x16_function_checks
+step x16_place make x16-place
+step x16_early x16_early_checks
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

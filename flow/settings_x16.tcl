@@ -1,0 +1,17 @@
+# SIXTEEN-LANE DERIVATIVE
+# Read after flow/settings.tcl when the derivative is built (make x16); each setting here
+# replaces the block's, and the plan's "Sixteen-lane derivative" section derives it.
+set design_top alwar_ssq_x16
+
+# PINS
+# The read channel's pins stood two tracks apart over the 150 um next to the arbiter, and
+# horizontal routing over them overflowed by one track in every easing step.
+set pin_spacing {-min_distance 4 -min_distance_in_tracks}
+
+# RESET TREE
+set reset_tree 1
+
+# COEFFICIENT REGISTERS
+# At sixteen lanes every coefficient bit is used, and the read of u_cb0 drove its register
+# through 150 fF of wire after the 5.4 ns access.
+set dout_fenced_banks {u_cb0 u_cb1}
