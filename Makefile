@@ -219,8 +219,8 @@ include scripts/checks.mk
 
 # LANDING CHECKS AND THE FULL SIGN-OFF
 # make signoff rebuilds every stage from the committed files, lays both ECO revisions into the
-# routed base, runs the sign-off command on the base and on each revision, and then the
-# project's own checks; its failures are the next work.
+# routed base, lays out the sixteen-lane derivative, runs the sign-off command on all four, and
+# the project's own checks on each; its failures are the next work.
 .PHONY: ci signoff
 ci:
 	scripts/ci.sh
@@ -228,21 +228,22 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-# The three sign-off runs go side by side, each with its own log, while the own checks run.
-SIGNOFF_RUNS := base:signoff/alwar_ssq.toml eco1:signoff/alwar_ssq_eco1.toml eco2:signoff/alwar_ssq_eco2.toml
+# The four sign-off runs go side by side, each with its own log, while the own checks run.
+SIGNOFF_RUNS := alwar_ssq-base:signoff/alwar_ssq.toml alwar_ssq-eco1:signoff/alwar_ssq_eco1.toml \
+  alwar_ssq-eco2:signoff/alwar_ssq_eco2.toml alwar_ssq_x16:signoff/alwar_ssq_x16.toml
 
-signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff
+signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-handoff
 	@mkdir -p build/signoff
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
-	  ( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/alwar_ssq-$${run%%:*} \
-	    > build/signoff/alwar_ssq-$${run%%:*}.log 2>&1 ) & \
+	  ( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/$${run%%:*} \
+	    > build/signoff/$${run%%:*}.log 2>&1 ) & \
 	done; \
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power \
-	  eco1-idle-power eco2-idle-power || status=1; \
+	  eco1-idle-power eco2-idle-power check-derived lanes16 x16-checks x16-checks-faults x16-reports || status=1; \
 	wait; \
 	for run in $(SIGNOFF_RUNS); do \
-	  log=build/signoff/alwar_ssq-$${run%%:*}.log; \
+	  log=build/signoff/$${run%%:*}.log; \
 	  grep -E '^(PASS|FAIL|ERROR) ' $$log; tail -1 $$log; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
