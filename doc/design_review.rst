@@ -208,3 +208,46 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
        eco1-bench``: the read's ``arvalid`` follows the write's response in the case
        itself (8 hits in ``test=inplace``), and a copy of ECO one that ignores issued
        entries fails
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 was read again before the sixteen-lane derivative was laid out (X-1 to X-3,
+from its files and sign-off reports alone). The block keeps its released layout and RTL,
+so the fixes are the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X-1
+     - The synchronized core reset reached the far registers through up to 37 repair
+       buffers in series (5.45 ns, recovery +0.94 ns); at sixteen lanes a longer chain
+       could miss recovery, or sinks could leave reset on different edges
+     - medium
+     - fixed in the derivative: the reset is a balanced five-level tree built in a stage of
+       its own and kept from later repair (doc/plan.rst, Sixteen-lane derivative)
+     - ``make check-reset-tree``: every sink at one depth, spread at most 1.0 ns, recovery
+       and removal met (r23: spread 0.362 ns, recovery +4.574 ns, removal +0.508 ns); the
+       block's layout fails it (33 buffers deep, spread 3.9 ns)
+   * - X-2
+     - The worst setup path of the block was a coefficient bank's read driving 153 fF of
+       wire after its 5.45 ns access; at sixteen lanes every coefficient bit is used
+     - low
+     - fixed in the derivative: the DOUT registers are fenced in the rows at each
+       coefficient bank's pin edge
+     - ``make report-bank-reads`` (``make x16-reports``): worst read +0.697 ns against the
+       block's +0.519 ns, the first stage driving 69 fF against 154 fF (r23)
+   * - X-3
+     - The core's copy of ``hresetn`` changes no port under the two-cycle minimum fabric
+       reset, since the request is held low at least as long
+     - low
+     - specified: the interface note (Resets) says the copy is redundant for every legal
+       fabric reset; the RTL stays as released, and the README lists it as a weakness
+     - the mutants that hold the copy high survive every bench run: ECO two's survivor 16
+       (r18) and the derivative's survivor 15 (r24)

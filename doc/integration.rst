@@ -123,6 +123,60 @@ manager's write address) and +0.525 ns in ECO two, and hold slack at the fast co
 +0.085, +0.085 and +0.086 ns (r19). Each revision's views were checked against its own
 block, not against each other's. The chip should time each revision with its own views.
 
+Sixteen-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``alwar_ssq_x16`` is the block's RTL at 16 lanes, laid out on its own
+outline (doc/plan.rst, Sixteen-lane derivative). A chip may take either block, or both.
+They are told apart by name and by register:
+
+- The cell, the top module of the netlist, the GDS top cell, the LEF macro and the timing
+  libraries are named ``alwar_ssq_x16`` (libraries ``alwar_ssq_x16_slow``,
+  ``alwar_ssq_x16_typ`` and ``alwar_ssq_x16_fast``), and every view file carries that name.
+  ``make x16-handoff`` writes them to build/alwar_ssq_x16/handoff.
+- The ID register's lane count reads 16 (``0x5351_0110``) against 13 (``0x5351_010D``), so
+  firmware finds the lane count from the block itself, as the interface note allows
+  for 12 to 16 lanes.
+- Both GDS files hold the kit's cell and SRAM layouts under the kit's names. The copies are
+  the same, and a chip that takes both blocks keeps one of each.
+
+The derivative has no ECO revision. Its port list, pin edges and layers, supply, clocks,
+resets, scan chains and port budgets are the block's, and so are the constraints, written
+into its own ``alwar_ssq_x16_func.sdc`` and ``alwar_ssq_x16_shift.sdc``. Where it differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``alwar_ssq`` (r20)
+     - ``alwar_ssq_x16`` (r24)
+   * - die
+     - 2,417.76 x 1,735.02 um (4,194,862 um2)
+     - 2,444.64 x 1,753.92 um (4,287,698 um2)
+   * - core
+     - 2,408.16 x 1,719.90 um
+     - 2,435.04 x 1,738.80 um
+   * - pins
+     - two tracks (0.96 um) apart at the least
+     - four tracks (1.92 um) apart at the least, in the same spans from the middle of
+       each edge
+   * - setup slack, slow corner / hold slack, fast corner
+     - +0.526 / +0.085 ns
+     - +0.454 / +0.075 ns
+   * - core reset recovery, slow corner
+     - +0.94 ns
+     - +4.56 ns (a balanced reset tree)
+   * - static IR drop, worst rail
+     - 0.077%
+     - 0.093% (VDD)
+   * - workload power, typical corner (sign-off's figure)
+     - 65.66 mW
+     - 68.13 mW
+
+The AXI4, AHB-Lite and scan groups keep their spans about the middle of their edges, so
+their absolute positions move with the wider and taller outline. The exact positions are
+those of each block's abstract.
+
 Outline and layers
 ------------------
 

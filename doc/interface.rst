@@ -644,6 +644,14 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
   those fields have no reset, and the core copies them in the first cycle it sees the
   synchronized request, so a reset that falls near that edge changes nothing. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.
+- The core also keeps a synchronized copy of ``hresetn`` (``u_regs.u_fabric_sync``), which
+  withdraws a transfer and disarms the handshake while it is low. Within the two-cycle
+  rule above it changes no port: the fabric reset holds the request low for at least as
+  long, and the core's view of the request low already withdraws the transfer and disarms
+  the handshake on the same edge. The copy would act alone only for a fabric reset shorter
+  than this note allows, which its own synchronizer can miss as well, so it is redundant
+  for every legal reset. It stays in the RTL as released, and it is listed among the
+  known weaknesses.
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
   cycles for the synchronizers to hold true samples, and only then is CORE_READY tested
   for the ERROR rule. HSTATUS reads 0 in those two cycles, even with the core running.

@@ -552,3 +552,106 @@ failing test. Since then rtl/ has changed for the second review of the plan (DR-
 DR-22 of the design review), for a held-request load seen in the simulation of a fabric
 reset, and for the ECO hooks above, without which each ECO edit would have had to rebuild
 logic cones of the base.
+
+Sixteen-lane derivative
+-----------------------
+
+The derivative ``alwar_ssq_x16`` is the same RTL with ``LANES`` at 16, the lane count of
+the specification's plan, so that a 5x5 filter yields 16 output pixels every 25 cycles.
+Its top (rtl/alwar_ssq_x16.v) is written by scripts/derive_top.sh from the block's top,
+with only the module name and the parameter changed, and ``make check-derived`` fails if
+the committed copy differs. The block's netlist and layout stay as released. The
+derivative has its own design file (design_x16.json, whose bench defines ``SSQ_DUT`` so
+that the unchanged testbench instantiates it), build folder (build/alwar_ssq_x16) and
+layout settings (flow/settings_x16.tcl), which the flow reads after the block's and which
+change only what this section derives. ``make x16`` lays it out and ``make x16-handoff``
+writes its views.
+
+Outline. The same rule as the block's gives the outline. At sixteen lanes synthesis gives
+36,169 cells (34,344 without buffers and ties, against 30,639 at 13 lanes), and with scan
+flops counted they take 606,472 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block, 13 lanes
+     - derivative, 16 lanes
+   * - standard cells with scan flops
+     - 563,667 um2
+     - 606,472 um2
+   * - macros
+     - 1,341,561 um2
+     - 1,341,561 um2
+   * - core
+     - 2,408.16 x 1,719.90 um
+     - 2,435.04 x 1,738.80 um
+   * - die
+     - 2,417.76 x 1,735.02 um (4,194,862 um2)
+     - 2,444.64 x 1,753.92 um (4,287,698 um2)
+   * - starting utilization
+     - 46.00%
+     - 46.0%
+
+The derivative's locked goal holds its die at 4,330,000 um2 at most.
+
+Data flow and channels. The lane count changes the lanes and the crossbar's output, not
+the banks. The eight input banks still give the window halves 256 bits on their port B
+pins (32 each, 192 of them pixel bits), and the coefficient banks give 128 bits, of which
+the lanes now use all 128 (104 at 13 lanes). What grows is the crossbar's output to the
+lanes, 16 x 12 operand bits and 16 x 8 coefficient bits, which stays inside the spine.
+The macro columns are therefore the block's, stacked from the north edge with the same
+orientations and 112.51 um channels, and the wider core adds 26.88 um to the spine and
+18.90 um to the south band. scripts/report_channels.tcl reads each channel of the
+floorplan with its grid (``make x16-reports``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signal pins of the two banks
+     - tracks left by the grid: Metal2, Metal3, Metal4, Metal5
+   * - four input-bank channels (``u_ib1``/``u_ib0`` and the like)
+     - 744
+     - 1,453 of 1,464, 265 of 267, 1,455 of 1,464, 260 of 267
+   * - two result/coefficient channels (``u_rb0``/``u_cb0``, ``u_rb2``/``u_cb1``)
+     - 718
+     - the same
+
+Metal2 and Metal4 run along a channel and Metal3 and Metal5 across its mouth. The grid
+takes little in the channels, because the SRAM straps on Metal5 stay inside the macros'
+outlines and only the TopMetal1 straps' via stacks land in a channel's rows. Each input
+channel's 64 port B bits leave through 265 Metal3 and 260 Metal5 tracks, so the channels
+are not where the derivative's routing is tight.
+
+Lane room. The spine between the columns' halos is 785.76 x 1,311.66 um (1.031 mm2, from
+758.88 x 1,311.66 um in the block) above a south band of 427.14 um. Sixteen lanes of
+about 920 cells each and a crossbar of 4,507 cells take it, against 13 lanes and 4,169
+cells in the block.
+
+Pins. The pin placer packs a group's pins two tracks apart. In the first layouts of the
+derivative the read channel's address, control and data pins stood that close over the
+150 um in front of the arbiter, and the horizontal routing over them overflowed by one
+track after every easing step (run r22). The derivative's pins stand at least four tracks
+(1.92 um) apart, which halves their density there and leaves every group within its span.
+
+Reset distribution. The synchronized core reset drives 4,912 reset pins. In the block,
+repair buffers it as they come, which left up to 37 buffers in series before the far
+registers (recovery +0.94 ns at sign-off). The derivative builds it as a tree in a stage of
+its own between placement and stitching (flow/reset_tree.tcl): the sinks are halved
+along the longer side of their box until each group fits one driver of at most eight
+loads, each driver stands at the centre of what it drives, and the top one at the
+synchronizer. That gives five levels (614 x ``sg13g2_buf_4``, 77 and 10 x
+``sg13g2_buf_8``, 2 and 1 x ``sg13g2_buf_16``), with the leaves in the ECO regions kept to
+five loads. The tree is then marked do-not-touch, since later repairs resized its buffers
+and chained slew buffers behind them, and the stage stops if the tree misses an
+electrical limit. ``make check-reset-tree`` requires every sink at the same depth, an
+arrival spread of at most 1.0 ns, and non-negative recovery at the slow corner and
+removal at the fast one (run r23).
+
+Coefficient reads. A coefficient bank's read takes 5.4 ns at the slow corner, so its
+register must stand at the pins. In the block the placer put some of ``u_xbar.coef_q``
+far off, and a ``u_cb0`` read drove 153 fF through a buffer (slack +0.526 ns). The
+derivative fences the registers that take a coefficient bank's DOUT into the four rows
+kept open at that bank's pin edge, found by following each DOUT net through the enable
+logic (``dout_fenced_banks``).

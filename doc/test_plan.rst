@@ -105,6 +105,30 @@ Other checks
        every ``hclk`` register behind it at both corners; a release 1 ns before the edge
        fails
 
+Sixteen-lane derivative
+-----------------------
+
+The derivative runs the same twelve runs in its sign-off, with ``SSQ_DUT`` naming its top,
+and prints ``FIGURE lanes 16``. ``make lanes16`` runs them with the probes on its own top.
+``make x16-checks`` runs the own checks above on its layout (outline, floorplan, clock
+leaves, scan flush, four-state reset, reset release, idle power and views), and ``make
+x16-checks-faults`` their bad cases; the ECO checks stay the block's. Two checks are its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - command
+     - what it shows
+   * - ``make check-derived``
+     - the committed derivative top is exactly what scripts/derive_top.sh writes from the
+       block's
+   * - ``make check-reset-tree``
+     - every sink of the core reset at one depth from the synchronizer, an arrival spread
+       of at most 1.0 ns, recovery at the slow corner and removal at the fast one; the
+       block's released layout, buffered by repair, fails
+
 ECO revisions
 -------------
 
