@@ -228,17 +228,18 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-# The four sign-off runs go side by side, each with its own log, while the own checks run.
+# The sign-off runs go three at a time, each with its own log, while the own checks run. Four at
+# once with the checks took all 48 GB of the machine, and one run's process was killed.
 SIGNOFF_RUNS := alwar_ssq-base:signoff/alwar_ssq.toml alwar_ssq-eco1:signoff/alwar_ssq_eco1.toml \
   alwar_ssq-eco2:signoff/alwar_ssq_eco2.toml alwar_ssq_x16:signoff/alwar_ssq_x16.toml
+SIGNOFF_JOBS ?= 3
 
 signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-handoff
 	@mkdir -p build/signoff
 	status=0; \
-	for run in $(SIGNOFF_RUNS); do \
-	  ( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/$${run%%:*} \
-	    > build/signoff/$${run%%:*}.log 2>&1 ) & \
-	done; \
+	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'run=$$1; \
+	  signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/$${run%%:*} > build/signoff/$${run%%:*}.log 2>&1' \
+	  sh RUN & \
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power \
 	  eco1-idle-power eco2-idle-power check-derived lanes16 x16-checks x16-checks-faults x16-reports || status=1; \
 	wait; \
