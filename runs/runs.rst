@@ -230,3 +230,44 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 1,989,632 / 1,991,835 / 1,990,233
      - r21_release.rst
+   * - r22
+     - derivative, before 4f8d39b (the block's settings, then four trials)
+     - global route
+     - +0.507 (r22d)
+     - 0
+     - +0.007 (r22d, after repair)
+     - 1 track after 4 easing steps (r22a), 0 after 1 (r22d)
+     - not routed
+     - not recorded
+     - r22_x16_first_layouts.rst
+   * - r23
+     - derivative, the settings of cf73ccd
+     - routed, with and without the kept reset tree
+     - +0.511
+     - 0
+     - +0.109
+     - 0
+     - 0 (router)
+     - 2,037,171
+     - r23_x16_reset_tree.rst
+   * - r24
+     - derivative, the layout of r23
+     - GDS, all checks but ``record`` pass, own checks
+     - +0.454
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 2,037,171
+     - r24_x16_signoff.rst
+   * - r25
+     - 96962fa, clean checkout
+     - GDS of all four; base, ECO one and the derivative SIGNOFF PASS, ECO two OPEN (run
+       again alone after an out-of-memory kill), own checks
+     - +0.526 / +0.190 / +0.525 / +0.454
+     - 0
+     - +0.085 / +0.085 / +0.086 / +0.075
+     - 0
+     - 0
+     - 1,989,632 / 1,991,835 / 1,990,233 / 2,037,171
+     - r25_clean_signoff_four.rst

@@ -3,6 +3,7 @@ alwar_ssq-base,bench_cycles,30721
 alwar_ssq-base,bench_idle_end_ns,40133
 alwar_ssq-base,bench_idle_start_ns,20133
 alwar_ssq-base,bench_issue_pct,97.65
+alwar_ssq-base,bench_lanes,13
 alwar_ssq-base,bench_pointwise_issue_pct,42.71
 alwar_ssq-base,bench_recovery_cycles,4
 alwar_ssq-base,bench_recovery_end_ns,32903
@@ -26,6 +27,7 @@ alwar_ssq-eco1,bench_cycles,30721
 alwar_ssq-eco1,bench_idle_end_ns,40133
 alwar_ssq-eco1,bench_idle_start_ns,20133
 alwar_ssq-eco1,bench_issue_pct,97.65
+alwar_ssq-eco1,bench_lanes,13
 alwar_ssq-eco1,bench_pointwise_issue_pct,42.71
 alwar_ssq-eco1,bench_recovery_cycles,4
 alwar_ssq-eco1,bench_recovery_end_ns,32903
@@ -49,6 +51,7 @@ alwar_ssq-eco2,bench_cycles,30721
 alwar_ssq-eco2,bench_idle_end_ns,40133
 alwar_ssq-eco2,bench_idle_start_ns,20133
 alwar_ssq-eco2,bench_issue_pct,97.65
+alwar_ssq-eco2,bench_lanes,13
 alwar_ssq-eco2,bench_pointwise_issue_pct,42.71
 alwar_ssq-eco2,bench_recovery_cycles,4
 alwar_ssq-eco2,bench_recovery_end_ns,32903
@@ -68,3 +71,27 @@ alwar_ssq-eco2,setup_slack_ns,0.525494
 alwar_ssq-eco2,synth_cells,33042
 alwar_ssq-eco2,timed_endpoints,30561
 alwar_ssq-eco2,wire_length_um,3.7962e+06
+alwar_ssq_x16,bench_cycles,24709
+alwar_ssq_x16,bench_idle_end_ns,40133
+alwar_ssq_x16,bench_idle_start_ns,20133
+alwar_ssq_x16,bench_issue_pct,97.13
+alwar_ssq_x16,bench_lanes,16
+alwar_ssq_x16,bench_pointwise_issue_pct,42.71
+alwar_ssq_x16,bench_recovery_cycles,4
+alwar_ssq_x16,bench_recovery_end_ns,32903
+alwar_ssq_x16,bench_recovery_start_ns,32027
+alwar_ssq_x16,bench_workload_end_ns,200233
+alwar_ssq_x16,bench_workload_start_ns,19734
+alwar_ssq_x16,cell_area_um2,695614
+alwar_ssq_x16,core_area_um2,4.23405e+06
+alwar_ssq_x16,die_area_um2,4.2877e+06
+alwar_ssq_x16,excepted_endpoints,10410
+alwar_ssq_x16,exceptions,12
+alwar_ssq_x16,hold_slack_ns,0.075081
+alwar_ssq_x16,max_delays_ns,7
+alwar_ssq_x16,period_ns,7.299
+alwar_ssq_x16,power_mw,68.1263
+alwar_ssq_x16,setup_slack_ns,0.453731
+alwar_ssq_x16,synth_cells,36155
+alwar_ssq_x16,timed_endpoints,31977
+alwar_ssq_x16,wire_length_um,4.15884e+06
