@@ -271,3 +271,13 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 1,989,632 / 1,991,835 / 1,990,233 / 2,037,171
      - r25_clean_signoff_four.rst
+   * - r26
+     - 203e6a8 (v1.1), on the derivative's build of r25
+     - release: the derivative SIGNOFF PASS; its full DRC deck 0 markers
+     - +0.454
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 2,037,171
+     - r26_release_1_1.rst
