@@ -568,8 +568,8 @@ change only what this section derives. ``make x16`` lays it out and ``make x16-h
 writes its views.
 
 Outline. The same rule as the block's gives the outline. At sixteen lanes synthesis gives
-36,169 cells (34,344 without buffers and ties, against 30,639 at 13 lanes), and with scan
-flops counted they take 606,472 um2:
+36,169 cells (33,468 without buffers and ties in sign-off's count, against 30,639 at 13
+lanes), and with scan flops counted they take 606,472 um2:
 
 .. list-table::
    :header-rows: 1
