@@ -281,3 +281,14 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 2,037,171
      - r26_release_1_1.rst
+   * - r27
+     - b858234, clean checkout
+     - GDS of all four, three sign-off runs at a time; base, ECO one and the derivative
+       SIGNOFF PASS, ECO two OPEN, own checks
+     - +0.526 / +0.190 / +0.525 / +0.454
+     - 0
+     - +0.085 / +0.085 / +0.086 / +0.075
+     - 0
+     - 0
+     - 1,989,632 / 1,991,835 / 1,990,233 / 2,037,171
+     - r27_clean_signoff_three_at_a_time.rst
