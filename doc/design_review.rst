@@ -137,8 +137,8 @@ inside the design, so they run in the probed builds of the bench (``make lanes13
      - Coefficient banks drawn away from the lanes; descriptor tables behind leaf gates only
      - low
      - drawing fixed; descriptor tables moved into the sequencers behind their root gates
-     - floorplan picture (README); idle power 4.7% of the workload's standard-cell power
-       (``make check-idle-power``)
+     - floorplan picture (Releases, Release 1.0); idle power 4.7% of the workload's
+       standard-cell power (``make check-idle-power``)
    * - DR-17
      - A steer dropped every old-epoch token, so finished results and freed slots were
        lost: an in_free or out_ready posted just before a branch, and an in_ready pushed in
@@ -248,7 +248,8 @@ so the fixes are the derivative's.
        reset, since the request is held low at least as long
      - low
      - specified: the interface note (Resets) says the copy is redundant for every legal
-       fabric reset; the RTL stays as released, and the README lists it as a weakness
+       fabric reset; the RTL stays as released, and Open items (Common to all designs)
+       lists it as a weakness
      - the mutants that hold the copy high survive every bench run: ECO two's survivor 16
        (r18) and the derivative's survivor 15 (r24)
 
@@ -258,7 +259,7 @@ Findings on release 1.1
 Release 1.1 was read again before the 150 MHz grade was laid out (X-4 and X-5, from its
 files, pictures and run records alone). The released layouts keep their fill and routing,
 so the fixes are the grade's, and both points stay listed among the released layouts'
-weaknesses in the README.
+weaknesses in Open items (Derivative).
 
 .. list-table::
    :header-rows: 1

@@ -650,8 +650,8 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
   long, and the core's view of the request low already withdraws the transfer and disarms
   the handshake on the same edge. The copy would act alone only for a fabric reset shorter
   than this note allows, which its own synchronizer can miss as well, so it is redundant
-  for every legal reset. It stays in the RTL as released, and it is listed among the
-  known weaknesses.
+  for every legal reset. It stays in the RTL as released, and it is listed in Open
+  items (Common to all designs).
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
   cycles for the synchronizers to hold true samples, and only then is CORE_READY tested
   for the ERROR rule. HSTATUS reads 0 in those two cycles, even with the core running.

@@ -179,4 +179,4 @@ port skew included).
 So for X-5: the trunks' coupling share fell by about a fifth and repair no longer warns
 from the tree on, but the spacing rule did not lower the reset nets' coupling share in any
 of these layouts (29% to 43%), and the reason was not found. That part stays open and is
-listed in the README.
+listed in Open items (150 MHz grade).

@@ -1,0 +1,102 @@
+Open items
+==========
+
+The base revision, ECO one, the derivative and its 150 MHz grade pass sign-off, and ECO
+two does not. This note lists what stays open in each design, what the checks leave out,
+and the limits we know of. Runs are named as in the run table.
+
+Block and ECO revisions
+-----------------------
+
+- ECO two is not signed off: ``mutants`` catches 25 of 30, one short of the bar. Three of
+  the five survivors only keep a clock running, and the other two change no port within
+  the specification (signoff/pending, run r18). The revision's probed bench catches two of
+  them (``make bench-faults``), but the mutant runs simulate a flat netlist that the
+  probes cannot reach.
+- ECO one is about 175 gates and two flops, above the 120 gates of the first estimate,
+  because it compares 20 address bits against four write entries. ECO two's third flop
+  taps a running-clock leaf about 70 um away, since the leaf beside the lane room keeps
+  only two free slots.
+- The ``rtl`` check is not a full proof: 210 of 18,834 compare points (lane products)
+  rest on 20,000 random cycles.
+- ``make signoff`` runs DRC without the kit's extra rules, which the command leaves out
+  above 10,000 cells. The full deck ran once on the final GDS of each revision (r17),
+  whose DEFs r19 and r20 reproduced exactly. Density is not checked, since the GDS has
+  no fill.
+- The recovery-power window covers one uncontended steer of the branch run, and all power
+  figures are at the typical corner from the bench's activity.
+- Four of the 30 mutants and three of the 20 control mutants survive in the base (runs
+  r06, r12 and r18 list them). Under ECO one the bench does not cover the workload's
+  in-place flow with its steer removed, since the reference model cannot tell which data
+  that fetch sees.
+
+Derivative
+----------
+
+- The derivative keeps the block's ECO rooms and spare tree slots although it has no ECO
+  revision. They cost placement density locally, not outline.
+- The derivative's reset tree is kept from later repair, so the flow cannot mend it after
+  placement. Its stage stops on any electrical limit missed at placement, and sign-off's
+  electrical check passed on it, but repair warns that neighbours could couple 0.64 of the
+  supply into its top net (RSZ-9971), which no limit asks about. The released block and
+  derivative keep this, minimum-spacing clock trunks below the tree's roots and plain fill
+  without decap cells (findings X-4 and X-5, fixed in the grade only).
+- The derivative's rtl check rests 256 of 19,533 compare points on random cycles, and its
+  mutant draw catches 26 of 30, the bar exactly (run r24).
+- The derivative's bad outline case (tests/cases/outline_square_x16.def) is sized to
+  today's cell area. About 2% more area would make it fail on utilization as well as on
+  aspect.
+- The derivative's bench takes its top from design_x16.json (``SSQ_DUT``) in sign-off and
+  from the make variable ``DESIGN`` in the own checks, two sources that must agree.
+
+150 MHz grade
+-------------
+
+- The rule at double spacing did not lower the coupling share of the reset tree's top
+  nets (29% to 43% in every layout from r35 to r40), and we did not find why. Repair's
+  RSZ-9971 cleared from the clock tree on only once the tree's third level was driven by
+  ``sg13g2_buf_16`` (runs r36 to r40). The stitching stage still prints it (0.71 of the
+  supply on ``reset_tree_3_3_net``, before the tree and the rule).
+- The grade's clock checks pass near their limits: clock slew 142.8 ps of 150 and port
+  skew 0.484 ns of 0.5 (r40). 19 groups of registers that share a leaf with another
+  fence's kept it, because the leaf's parent had no room for another buffer.
+- The grade's banks are clocked up to 0.55 ns ahead of their read registers, taken from
+  the banks' input slack (2.47 ns or more at r28). The clock skew that sign-off reports
+  for the grade, 0.736 ns, includes that lead.
+- The grade's trial with decap cells placed after routing passed the kit's main DRC
+  rules, but its routing check was stopped without a verdict (r36). The grade places them
+  before its final route, so that check was not needed for its own layout.
+- The grade has not been through the kit's extra DRC rules, which the configuration and
+  the release bars leave out above 10,000 cells, nor has density been checked on it.
+
+Common to all designs
+---------------------
+
+- The sign-off command bounds ``hresetn`` at 7.0 ns as an asynchronous input. As an
+  ``hclk`` input with its 8.0 ns budget, the path into the core's synchronizer could never
+  meet the 7.0 ns crossing bound, so its recovery and removal are timed by the project's
+  own check instead (run r16).
+- The core's synchronized copy of ``hresetn`` (``u_regs.u_fabric_sync``) changes no port
+  for any fabric reset that the interface note allows, so it is redundant. It stays in
+  the released RTL, and mutants that hold it high survive in ECO two and the derivative.
+- The sign-off bench sees only the ports. The checks that look inside the design (token
+  races, the core's copy of a held request, the ECO rules) run in the probed builds, and
+  only ``make lanes13`` of them runs in CI. The race of DR-17 is hit at one of seven
+  sweep points and the fabric-reset sweep is placed in time from the measured handshake,
+  so a change of latency can move either out of its window. Their hit counters then fail.
+- The memory model takes a write burst whose response a core reset cut off as written,
+  and expects the write address ahead of its data.
+- No run holds an in-place restart on the drain-loop term alone. The steer is always
+  taken after the tile's first write is queued, so a copy without that term passes.
+- IR drop is static, with ideal supplies at the block's TopMetal2 pins. The chip level
+  must keep its own share of the 3%.
+- The slow and fast SPEF views are the flow's nominal extraction with every capacitance
+  scaled by 1.12 and 0.88, as the sign-off command times those corners, since the
+  platform's rules hold one model. The kit's own minimum and maximum rules also move
+  resistance, by 17% (run r15).
+- The congestion map is drawn from the global-route guides, not the router's own map.
+- Four sign-off runs beside the own checks ran the machine out of memory in r25, and ECO
+  two's run was repeated alone. ``make signoff`` now runs three at a time, which ran
+  through with the same verdicts and figures in r27 (clean checkout of b858234) and, with
+  the grade as a fifth run, in r42 (clean checkout of 2f4b398). r43 ran beside r42, so
+  four runs overlapped for a while there, and available memory fell to 7 GB of 47.
