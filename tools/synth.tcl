@@ -35,6 +35,14 @@ set_dont_use {
   sg13g2_antennanp
 }
 
+# SPARE KINDS
+# A metal-only revision maps onto the base's spare kinds alone (SYNTH_CELLS), with the plain flops
+# whose scan twins are spare flops and the tie cells.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+  set_dont_use sg13g2_*
+  unset_dont_use $::env(SYNTH_CELLS)
+}
+
 # DESIGN
 if {$by_module} { set_keep_hierarchy -all }
 set_reset_inputs {rst_n hresetn}

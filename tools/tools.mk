@@ -26,6 +26,13 @@ define run_synth
 	  PDK_ROOT=$(PDK_ROOT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) $(GATESYN) tools/synth.tcl)
 endef
 
+# $(call run_synth_on,CELLS): synthesis onto the given cells alone, for a metal-only revision
+define run_synth_on
+	$(call timed,$(BUILD)/logs/synth.log,env DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" \
+	  FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$@ REPORT_DIR=$(BUILD)/reports THREADS=$(THREADS) SYNTH_CELLS="$(1)" \
+	  PDK_ROOT=$(PDK_ROOT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) $(GATESYN) tools/synth.tcl)
+endef
+
 # Cells by module, from a build that keeps the units' hierarchy
 define run_synth_modules
 	$(call timed,$(BUILD)/logs/synth_modules.log,env DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" \
