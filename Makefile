@@ -71,7 +71,7 @@ $(BUILD)/scan.md5: $(BUILD)/floorplan.odb FORCE
 $(BUILD)/pdn.md5: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/pdn.tcl $(SETTINGS))
 $(BUILD)/place.md5: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl $(SETTINGS) $(SDC_FILES))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/spares.tcl flow/net_procs.tcl $(SETTINGS) $(SDC_FILES))
 $(BUILD)/reset_tree.md5: $(BUILD)/place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/reset_tree.tcl flow/net_procs.tcl $(SETTINGS) $(SDC_FILES))
 $(BUILD)/stitch.md5: $(BUILD)/$(STITCH_FROM).odb FORCE
@@ -233,16 +233,24 @@ x16-checks-faults:
 X16_150 := DESIGN=alwar_ssq_x16_150 DESIGN_JSON=design_x16_150.json VARIANT_SETTINGS=flow/settings_x16_150.tcl \
   RESET_TREE=1 BUILD=build/alwar_ssq_x16_150 CHECKS_DIR=build/checks_x16_150
 X16_150_MAKE = $(MAKE) --no-print-directory $(X16_150)
-.PHONY: x16-150 x16-150-handoff x16-150-place x16-150-reports x16-150-checks x16-150-checks-faults pin-table \
+.PHONY: x16-150 x16-150-handoff x16-150-eco1 x16-150-eco1-handoff x16-150-eco1-checks x16-150-eco1-checks-faults x16-150-place x16-150-reports x16-150-checks x16-150-checks-faults pin-table \
   check-same-pins check-same-pins-fault lanes16-150
 x16-150:
 	$(X16_150_MAKE) gds route-picture
 x16-150-handoff:
 	$(X16_150_MAKE) handoff
+x16-150-eco1:
+	$(X16_150_MAKE) spare-eco1
+x16-150-eco1-handoff:
+	$(X16_150_MAKE) spare-eco1-handoff
+x16-150-eco1-checks:
+	$(X16_150_MAKE) spare-eco1-checks
+x16-150-eco1-checks-faults:
+	$(X16_150_MAKE) spare-eco1-checks-faults
 x16-150-place:
 	$(X16_150_MAKE) build/alwar_ssq_x16_150/reset_tree.odb
 x16-150-reports:
-	$(X16_150_MAKE) report-channels report-bank-reads report-slack-classes report-slack-classes-final report-fill \
+	$(X16_150_MAKE) report-channels report-bank-reads report-slack-classes report-slack-classes-final report-fill report-spares \
 	  report-coupling
 # The grade takes the derivative's pins from a table written from the derivative's LEF, and its
 # LEF must then match the derivative's in outline, pin names, layers and places.
@@ -264,13 +272,13 @@ check-same-pins-fault: build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef build/alwar
 	  echo "SAME_PINS fault: the bad case fails as it should"
 
 x16-150-checks:
-	$(X16_150_MAKE) -k XCHECK_DIR='$$(CHECKS_DIR)/xcheck' $(X16_CHECKS) check-same-pins equiv
+	$(X16_150_MAKE) -k XCHECK_DIR='$$(CHECKS_DIR)/xcheck' $(X16_CHECKS) check-same-pins equiv check-ndr-spacing
 # The probed bench on the grade's top at its period
 lanes16-150:
 	$(MAKE) --no-print-directory LANES_DIR=build/lanes_x16_150 LANES16_TOP=alwar_ssq_x16_150 LANES_PERIOD=6.666 lanes16
 x16-150-checks-faults:
 	$(X16_150_MAKE) -k XCHECK_DIR='$$(CHECKS_DIR)/xcheck' OUTLINE_FAULT_DEF=tests/cases/outline_square_x16.def \
-	  $(X16_FAULTS) check-same-pins-fault
+	  $(X16_FAULTS) check-same-pins-fault check-ndr-spacing-fault
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
@@ -279,7 +287,7 @@ include model/model.mk
 include tests/lanes.mk
 
 # PROJECT CHECKS OF THE TARGETS THAT SIGN-OFF DOES NOT MEASURE
-include scripts/checks.mk
+include scripts/checks.mk scripts/layer_diff.mk
 
 # LANDING CHECKS AND THE FULL SIGN-OFF
 # make signoff rebuilds every stage from the committed files, lays both ECO revisions into the

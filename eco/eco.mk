@@ -102,3 +102,117 @@ $(foreach eco,eco1 eco2,$(eval $(call eco_rules,$(eco))))
 eco1-idle-power eco2-idle-power: %-idle-power:
 	$(MAKE) --no-print-directory check-idle-power CHECKS_DIR=$(CHECKS_DIR)/$* POWER_NETLIST=$($*_dir)/final.v \
 	  POWER_DEF=$($*_dir)/final.def POWER_SPEF=$($*_dir)/final.spef
+
+# METAL-ONLY REVISION OF THE 150 MHZ GRADE
+# ECO one on the grade's spare cells (make x16-150-eco1, which runs these rules with the grade's
+# settings): the patched RTL is synthesized onto the spare kinds, its new logic is mapped onto
+# free spares of the routed grade, and the touched nets are routed on the lower metals in a
+# session of their own, every other wire held.
+SPARE_ECO_DIR := build/alwar_ssq_x16_150_eco1
+SPARE_ECO_PATCH := $(ECO_PATCHES)/eco1.patch
+SPARE_KINDS = $(sort $(shell sed -n '/^set spare_\(room_cells\|kit\) {/,/^}/p' flow/settings_x16_150.tcl | \
+  grep -o 'sg13g2_[a-z0-9_]*'))
+SPARE_SYNTH_CELLS = $(filter-out sg13g2_sdf%,$(SPARE_KINDS)) \
+  $(foreach flop,$(filter sg13g2_sdf%,$(SPARE_KINDS)),$(subst sg13g2_sdf,sg13g2_df,$(flop))) sg13g2_tielo sg13g2_tiehi
+spare_eco_sources := $(RTL_FILES)
+spare_eco_rtl := $(addprefix $(SPARE_ECO_DIR)/,$(RTL_FILES))
+
+.PHONY: spare-eco1 spare-eco1-handoff
+spare-eco1: $(SPARE_ECO_DIR)/final.odb $(SPARE_ECO_DIR)/final.gds $(SPARE_ECO_DIR)/design.json
+spare-eco1-handoff: $(SPARE_ECO_DIR)/handoff/$(DESIGN).gds \
+  $(addprefix $(SPARE_ECO_DIR)/handoff/$(DESIGN),.lef .v _func.sdc _shift.sdc) \
+  $(foreach corner,slow typ fast,$(addprefix $(SPARE_ECO_DIR)/handoff/$(DESIGN)_$(corner),.lib .spef))
+
+$(SPARE_ECO_DIR)/%: override BUILD := $(SPARE_ECO_DIR)
+$(SPARE_ECO_DIR)/synth.v: RTL_FILES := $(spare_eco_rtl)
+
+$(SPARE_ECO_DIR)/rtl.md5: FORCE
+	$(call stamp,$(spare_eco_sources) $(SPARE_ECO_PATCH))
+$(SPARE_ECO_DIR)/rtl/patched: $(SPARE_ECO_DIR)/rtl.md5
+	rm -rf $(SPARE_ECO_DIR)/rtl
+	cp -r rtl $(SPARE_ECO_DIR)/rtl
+	patch -p1 -s --no-backup-if-mismatch -d $(SPARE_ECO_DIR) < $(SPARE_ECO_PATCH)
+	touch $@
+
+$(SPARE_ECO_DIR)/design.json: $(DESIGN_JSON) $(SPARE_ECO_DIR)/rtl/patched
+	python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+	  design["files"] = ["$(SPARE_ECO_DIR)/" + name for name in design["files"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+# Synthesis on the spare kinds alone
+$(SPARE_ECO_DIR)/synth.md5: $(SPARE_ECO_DIR)/rtl/patched FORCE
+	$(call stamp,$(spare_eco_rtl) $(SDC_FILES) tools/synth.tcl flow/settings_x16_150.tcl)
+$(SPARE_ECO_DIR)/synth.v: $(SPARE_ECO_DIR)/synth.md5
+	$(call run_synth_on,$(SPARE_SYNTH_CELLS))
+
+$(SPARE_ECO_DIR)/cone.md5: $(SPARE_ECO_DIR)/synth.v FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/synth.v $(BASE_BUILD)/final.v scripts/eco_cone.py)
+$(SPARE_ECO_DIR)/cone.tcl: $(SPARE_ECO_DIR)/cone.md5
+	$(call timed,$(SPARE_ECO_DIR)/logs/cone.log,python3 scripts/eco_cone.py --synth $(SPARE_ECO_DIR)/synth.v \
+	  --base $(BASE_BUILD)/final.v --liberty $(ECO_LIBERTY) --lef $(MACRO_LEFS) --pins $(eco1_pins) \
+	  --prefix eco1 --output $@)
+
+# Mapping onto spares, routing in a session of its own, splicing and checks
+$(SPARE_ECO_DIR)/edit.md5: $(SPARE_ECO_DIR)/cone.tcl FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/cone.tcl $(BASE_BUILD)/final.odb flow/eco_spares.tcl flow/net_procs.tcl $(SETTINGS))
+$(SPARE_ECO_DIR)/eco_edit.def $(SPARE_ECO_DIR)/eco_touched.txt &: $(SPARE_ECO_DIR)/edit.md5
+	$(call run_layout,eco_spares,eco_spares,ECO_BASE=$(BASE_BUILD) ECO_CONE=$(SPARE_ECO_DIR)/cone.tcl)
+$(SPARE_ECO_DIR)/route.md5: $(SPARE_ECO_DIR)/eco_edit.def FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/eco_edit.def $(SPARE_ECO_DIR)/eco_touched.txt flow/eco_route.tcl $(SETTINGS))
+$(SPARE_ECO_DIR)/eco_route.def: $(SPARE_ECO_DIR)/route.md5
+	$(call run_layout,eco_route,eco_route)
+$(SPARE_ECO_DIR)/eco_spliced.def: $(SPARE_ECO_DIR)/eco_route.def flow/splice_nets.py
+	$(call timed,$(SPARE_ECO_DIR)/logs/splice.log,python3 flow/splice_nets.py --edited $(SPARE_ECO_DIR)/eco_edit.def \
+	  --routed $< --nets $(SPARE_ECO_DIR)/eco_touched.txt --output $@)
+$(SPARE_ECO_DIR)/final.md5: $(SPARE_ECO_DIR)/eco_spliced.def FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/eco_spliced.def flow/eco_finish.tcl $(ROUTE_COMMON))
+$(SPARE_ECO_DIR)/final.odb: $(SPARE_ECO_DIR)/final.md5
+	$(call run_layout,eco_finish,eco_finish)
+$(SPARE_ECO_DIR)/final.def $(SPARE_ECO_DIR)/final.v $(SPARE_ECO_DIR)/final.spef: $(SPARE_ECO_DIR)/final.odb ;
+
+$(SPARE_ECO_DIR)/gds.md5: $(SPARE_ECO_DIR)/final.odb FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/final.def flow/merge_gds.py)
+$(SPARE_ECO_DIR)/final.gds: $(SPARE_ECO_DIR)/gds.md5
+	$(call merge_gds,$(SPARE_ECO_DIR)/logs/gds.log,$(SPARE_ECO_DIR)/final.def,$@)
+
+$(SPARE_ECO_DIR)/handoff.md5: $(SPARE_ECO_DIR)/final.odb FORCE
+	$(call stamp,$(SPARE_ECO_DIR)/final.odb $(SPARE_ECO_DIR)/final.spef flow/handoff.tcl flow/timing_model.tcl \
+	  flow/spef_scale.tcl $(SETTINGS) $(SDC_FILES))
+$(addprefix $(SPARE_ECO_DIR)/handoff/$(DESIGN),.lef .v _func.sdc) $(SPARE_ECO_DIR)/timing_model.sdc &: \
+  $(SPARE_ECO_DIR)/handoff.md5
+	$(call run_layout,handoff,handoff_func,HANDOFF_MODE=func)
+$(SPARE_ECO_DIR)/handoff/$(DESIGN)_shift.sdc: $(SPARE_ECO_DIR)/handoff.md5
+	$(call run_layout,handoff,handoff_shift,HANDOFF_MODE=shift)
+$(SPARE_ECO_DIR)/handoff/$(DESIGN)_%.lib $(SPARE_ECO_DIR)/handoff/$(DESIGN)_%.spef: $(SPARE_ECO_DIR)/timing_model.sdc
+	$(call run_layout,timing_model,timing_model_$*,MODEL_CORNER=$*)
+$(SPARE_ECO_DIR)/handoff/$(DESIGN).gds: $(SPARE_ECO_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Own checks of the revision, each on its final layout or views, beside the grade's in a folder
+# of their own: clocks, scan shift, reset release, timing views, idle power, the trunk rule's
+# spacing, the pins against the derivative's and the GDS layers against the grade's.
+SPARE_ECO_CHECKS_DIR := build/checks_x16_150_eco1
+SPARE_ECO_CHECK_VARIABLES = CHECKS_DIR=$(SPARE_ECO_CHECKS_DIR) CLOCKS_FINAL_DEF=$(SPARE_ECO_DIR)/final.def \
+  CLOCKS_FINAL_SPEF=$(SPARE_ECO_DIR)/final.spef SCAN_NETLIST=$(SPARE_ECO_DIR)/final.v \
+  POWER_NETLIST=$(SPARE_ECO_DIR)/final.v POWER_DEF=$(SPARE_ECO_DIR)/final.def POWER_SPEF=$(SPARE_ECO_DIR)/final.spef \
+  NDR_DEF=$(SPARE_ECO_DIR)/final.def
+.PHONY: spare-eco1-checks spare-eco1-checks-faults check-views-spare-eco1 check-reset-release-spare-eco1 \
+  check-same-pins-spare-eco1
+spare-eco1-checks:
+	$(MAKE) --no-print-directory -k $(SPARE_ECO_CHECK_VARIABLES) check-clocks-final check-scan-shift check-idle-power \
+	  check-ndr-spacing check-views-spare-eco1 check-reset-release-spare-eco1 check-same-pins-spare-eco1 report-layer-diff
+spare-eco1-checks-faults:
+	$(MAKE) --no-print-directory -k CHECKS_DIR=$(SPARE_ECO_CHECKS_DIR) report-layer-diff-fault
+
+check-views-spare-eco1: $(SPARE_ECO_DIR)/final.def \
+  $(foreach corner,slow typ fast,$(addprefix $(SPARE_ECO_DIR)/handoff/$(DESIGN)_$(corner),.lib .spef))
+	$(call views_all,x16_150_eco1,$(SPARE_ECO_DIR))
+check-reset-release-spare-eco1: $(SPARE_ECO_DIR)/final.def $(SPARE_ECO_DIR)/handoff/$(DESIGN)_slow.spef \
+  $(SPARE_ECO_DIR)/handoff/$(DESIGN)_fast.spef
+	$(call release_both,x16_150_eco1,$(SPARE_ECO_DIR))
+check-same-pins-spare-eco1: build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef $(SPARE_ECO_DIR)/handoff/$(DESIGN).lef
+	@mkdir -p $(SPARE_ECO_CHECKS_DIR)/logs
+	scripts/check_same_pins.py $^ > $(SPARE_ECO_CHECKS_DIR)/logs/same_pins.log 2>&1; code=$$?; \
+	  cat $(SPARE_ECO_CHECKS_DIR)/logs/same_pins.log; test $$code = 0 && \
+	  grep -q '^SAME_PINS CHECK PASSED' $(SPARE_ECO_CHECKS_DIR)/logs/same_pins.log

@@ -230,6 +230,39 @@ foreach entry $sram_pins {
     [$inst getName] $pin_name $name $count $lead]
 }
 
+# GATES HUNG HIGHER
+# A gate named in raised_gates takes its clock from the nearest net of its branch, of the same
+# sense and with room, that the estimate puts between the given lead and 0.25 ns more ahead of
+# its own.
+if {[dict size $raised_gates]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+dict for {name lead} $raised_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "raised gate $name not found" }
+  set clock_pin [$gate findITerm CLK]
+  set own [$clock_pin getNet]
+  lassign [branch_root $own] root_name sense
+  set base [net_arrival $own]
+  set here [center $gate]
+  set best ""
+  foreach net [tree_nets [$block findNet $root_name]] {
+    if {$net eq $own || [driver_of $net] eq "NULL" || [llength [loads_of $net]] >= $leaf_size} continue
+    if {[lindex [branch_root $net] 1] != $sense} continue
+    set ahead [expr {$base - [net_arrival $net]}]
+    if {$ahead < $lead || $ahead > $lead + 0.25} continue
+    set far [distance $here [center [[driver_of $net] getInst]]]
+    if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $net $ahead] }
+  }
+  if {$best eq ""} { error "no net of $name's branch is $lead to [expr {$lead + 0.25}] ns ahead with room" }
+  lassign $best far net ahead
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "GATE %s now clocked from %s, %.3f ns ahead, %.1f um away" $name [$net getName] $ahead \
+    [expr {double($far) / $dbu}]]
+}
+
 # ECO LEAVES
 # New flops of an ECO join an existing leaf in its region, so those leaves keep spare slots. A
 # full leaf there gives half its sinks to a new leaf buffer, driven from the nearest net of the
@@ -238,7 +271,7 @@ foreach entry $sram_pins {
 # have their final places.
 proc split_leaf {net parent master} {
   global block
-  set loads [loads_of $net]
+  set loads [lmap load [loads_of $net] { expr {[is_repeater [$load getInst]] ? [continue] : $load} }]
   set ordered [lsort -integer -index 0 [lmap load $loads { list [lindex [center [$load getInst]] 0] $load }]]
   set half [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $entry 1 }]
   set buffer [odb::dbInst_create $block $master [unused_name "[[[driver_of $net] getInst] getName]_eco"]]
@@ -281,11 +314,13 @@ proc free_eco_leaves {} {
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
     set here [center [$driver getInst]]
     set own_parent [[[$driver getInst] findITerm A] getNet]
+    # A net below this one can't drive its new half, which would close a loop.
+    set below [lmap other [tree_nets $net] { $other getName }]
 
     set best ""
     dict for {parent_name entry} $parents {
       lassign $entry parent_root master
-      if {$parent_root ne $root} continue
+      if {$parent_root ne $root || $parent_name in $below} continue
       set parent [$block findNet $parent_name]
       set parent_driver [driver_of $parent]
       if {$parent_driver eq "NULL" || [llength [loads_of $parent]] >= $leaf_size} continue
@@ -303,6 +338,7 @@ proc free_eco_leaves {} {
     while {[llength [set loads [loads_of $net]]] > $eco_leaf_size} {
       set best ""
       foreach load $loads {
+        if {[is_repeater [$load getInst]]} continue
         set point [center [$load getInst]]
         dict for {other other_root} $leaves {
           if {$other eq $name || $other_root ne $root} continue
@@ -343,6 +379,7 @@ proc split_fenced_leaves {} {
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
     set groups {}
     foreach load [loads_of $net] {
+      if {[[$load getInst] isDoNotTouch]} continue
       set group [[$load getInst] getGroup]
       dict lappend groups [expr {$group eq "NULL" ? "-" : [$group getName]}] $load
     }

@@ -62,6 +62,13 @@ proc eco_boxes {} {
       }
     }
   }
+  # A room that took spare cells lost its blockage and keeps its box as a property.
+  foreach label {arbiter lane_gate} {
+    set property [odb::dbStringProperty_find $block eco_room_$label]
+    if {$property eq "NULL" || [dict exists $found $label]} continue
+    lassign [$property getValue] x1 y1 x2 y2
+    dict set found $label [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+  }
   if {[dict size $found] != 2} { error "found [dict size $found] ECO regions, expected 2" }
   return $found
 }

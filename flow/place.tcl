@@ -17,12 +17,18 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
+# SPARE CELLS
+if {[llength $spare_room_cells] || [llength $spare_kit_places]} { source flow/spares.tcl }
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 estimate_parasitics -placement
 
 # REPORTS

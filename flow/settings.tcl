@@ -104,6 +104,14 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set place_density 0.45
 set place_timing_driven 1
+# Spare cells placed after global placement (flow/spares.tcl), where a design lists them: a group
+# in the arbiter's ECO room and kits among the registers of the named units
+set spare_room_cells {}                ;# master and count
+set spare_kit {}                       ;# master and count in one kit
+set spare_kit_places {}                ;# register pattern and number of kits
+set spare_kit_rows 2
+set spare_room_margin 0.0               ;# um either side of the arbiter's room that its group spreads over
+set spare_tie_fanout 12
 
 # RESET TREE
 # A derivative may distribute the core reset as a balanced tree, built in a stage of its own
@@ -125,6 +133,7 @@ set eco_parent_reach 150.0             ;# from a full leaf in a region to the ne
 set eco_move_reach 40.0                ;# how far a single sink may move to another leaf
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.0                ;# ns; where above 0, the banks' clock pins hang higher up the tree by this much
+set raised_gates {}                    ;# clock gates, each with the lead in ns by which it hangs higher
 set split_fenced_leaves 0              ;# 1: a leaf's registers in another fence get a leaf buffer of their own
 set hold_margin 0.1                    ;# ns, for the SRAM inputs, whose hold misses came back after routing
 set setup_margin 0.2                   ;# ns; sign-off prices slow wires at 1.12 times their capacitance
@@ -144,6 +153,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 20
 set mouth_depth 50.0                   ;# either side of a channel's spine end, for its overflow
 set route_threads 8
+set eco_route_layers Metal1-Metal4    ;# the layers that a metal-only revision may change
 set routed_hold_margin 0.06            ;# after extraction; sign-off read SRAM hold 25 ps below the flow
 set routed_cap_margin 12               ;# percent; sign-off's slow corner takes 1.12 times the extracted capacitance
 set routed_setup_margin {}             ;# ns; where set, setup is repaired on the extracted wires too

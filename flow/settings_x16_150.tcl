@@ -69,3 +69,33 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 # die's edge: 192.7 ps of clock slew at the typical corner, over sign-off's 150 (r39). A
 # leaf's registers in another fence get a leaf buffer of their own.
 set split_fenced_leaves 1
+
+# SPARE CELLS
+# Kinds and counts are derived in the plan's "Spare cells" section. The room's group holds ECO
+# one's logic as synthesis maps it onto these kinds (174 cells, r44) with about a third to spare,
+# and each kit holds the general set for a small fix.
+set spare_room_cells {
+  sg13g2_xnor2_1 100 sg13g2_xor2_1 12 sg13g2_inv_1 36 sg13g2_inv_4 4 sg13g2_a22oi_1 28 sg13g2_a21oi_1 10
+  sg13g2_o21ai_1 10 sg13g2_nand2_1 10 sg13g2_nand3_1 8 sg13g2_nand4_1 18 sg13g2_nor2_1 10 sg13g2_nor3_1 8
+  sg13g2_nor4_1 18 sg13g2_mux2_1 8 sg13g2_buf_2 8 sg13g2_buf_8 2 sg13g2_sdfrbpq_1 8
+}
+set spare_kit {
+  sg13g2_inv_1 4 sg13g2_inv_4 1 sg13g2_buf_2 2 sg13g2_buf_8 1 sg13g2_nand2_1 4 sg13g2_nand3_1 2
+  sg13g2_nand4_1 1 sg13g2_nor2_1 4 sg13g2_nor3_1 2 sg13g2_nor4_1 1 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+  sg13g2_a22oi_1 2 sg13g2_xor2_1 2 sg13g2_xnor2_1 2 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 2
+}
+set spare_kit_places {u_access.* 6 u_exec.* 6 u_regs.* 3 gen_lane* 16}
+
+# GATED PORT REGISTERS
+# With the spare flops among the access gate's sinks, six AXI4 read data registers behind
+# clockgate$_5, a gate that synthesis inferred, came 0.69 ns after the mean of the port
+# registers at sign-off, over its 0.5 ns (r46). The tree builder's level balancing changed
+# nothing (r48). That gate takes its clock from a net of its branch about 0.3 ns earlier (r52).
+set raised_gates {clockgate$_5 0.3}
+
+# ECO ROUTING
+# A metal-only revision routes its touched nets in a session of its own, with every net that
+# has a wire above these layers held. On Metal1 to Metal4 the router left two to nine faults
+# beside held wires at the anchor registers' pins in every attempt (r47); with Metal5 free too,
+# so that no wire is held, it closed (r49).
+set eco_route_layers Metal1-Metal5

@@ -1,0 +1,345 @@
+source flow/settings.tcl
+source flow/timing_summary.tcl
+set_thread_count $thread_count
+
+set base_dir $::env(ECO_BASE)
+source $::env(ECO_CONE)
+
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+proc plain {name} { string map {\\ {}} $name }
+proc db_connection {connection} {
+  if {[lindex $connection 0] ne "new"} { return $connection }
+  list new [db_name [lindex $connection 1]]
+}
+set eco_cells [lmap cell $eco_cells {
+  lassign $cell name master kind pins
+  set mapped {}
+  foreach {pin connection} $pins { lappend mapped $pin [db_connection $connection] }
+  list [db_name $name] $master $kind $mapped
+}]
+set eco_hooks [lmap hook $eco_hooks { lreplace $hook 2 2 [db_connection [lindex $hook 2]] }]
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $base_dir/final.odb
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+source flow/net_procs.tcl
+
+# A base net by its netlist name, whose brackets the database escapes
+proc base_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [db_name $name]] }
+  if {$net eq "NULL"} { error "no base net $name" }
+  return $net
+}
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# BASE STATE
+# Every instance with its master, place and orientation, to prove at the end that none changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set base_nets {}
+foreach net [$block getNets] { dict set base_nets [$net getName] 1 }
+
+# SPARES
+# Free spares by master; a spare counts as free while every input sits on a tie net.
+proc tie_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+set free {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master]} continue
+  incr spare_count
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+    if {![tie_net [$iterm getNet]]} { set used 1 }
+  }
+  if {!$used} { dict lappend free $master $inst }
+}
+
+# Flops take the scan twin, as in the base.
+proc spare_master {master kind} {
+  global scan_twins
+  if {$kind eq "flop"} {
+    if {![dict exists $scan_twins $master]} { error "$master has no scan twin" }
+    return [dict get $scan_twins $master]
+  }
+  return $master
+}
+
+# TARGET PLACES
+# Each new cell's place is the mean of the nets that it joins, each net at the mean of its
+# pins, base pins fixed, as for a placement ECO but without a room.
+set fixed_points {}
+set members {}
+foreach cell $eco_cells {
+  lassign $cell name master kind pins
+  foreach {pin connection} $pins {
+    lassign $connection type value
+    if {$type eq "new"} {
+      dict lappend members $value $name
+    } elseif {$type eq "base"} {
+      set net [base_net $value]
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        set point [center [$driver getInst]]
+      } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set point [list [$box xMin] [$box yMin]]
+      }
+      dict lappend members "base:$value:$name:$pin" $name
+      dict lappend fixed_points "base:$value:$name:$pin" $point
+    }
+  }
+}
+foreach hook $eco_hooks {
+  lassign $hook inst_name pin connection
+  lassign $connection type value
+  if {$type eq "new"} { dict lappend fixed_points $value [center [$block findInst $inst_name]] }
+}
+set places {}
+set start [center [$block findInst [lindex $eco_hooks 0 0]]]
+foreach cell $eco_cells { dict set places [lindex $cell 0] $start }
+for {set round 0} {$round < 40} {incr round} {
+  set sums {}
+  dict for {net names} $members {
+    set xs [lmap name $names { lindex [dict get $places $name] 0 }]
+    set ys [lmap name $names { lindex [dict get $places $name] 1 }]
+    if {[dict exists $fixed_points $net]} {
+      foreach point [dict get $fixed_points $net] { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    foreach name $names { dict lappend sums $name [list $x $y] }
+  }
+  dict for {name points} $sums {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    dict set places $name [list $x $y]
+  }
+}
+
+# ASSIGNMENT
+# Cells with the most base pins choose first, each the nearest free spare of its kind.
+set order [lsort -integer -decreasing -index 1 [lmap cell $eco_cells {
+  set anchors 0
+  foreach {pin connection} [lindex $cell 3] { if {[lindex $connection 0] eq "base"} { incr anchors } }
+  list $cell $anchors
+}]]
+set chosen {}
+set assignment_report {}
+foreach entry $order {
+  lassign [lindex $entry 0] name master kind pins
+  if {$kind eq "tie"} { error "$name: a new tie cell has no spare; the patch must not need a constant" }
+  set kind_master [spare_master $master $kind]
+  if {![dict exists $free $kind_master] || ![llength [dict get $free $kind_master]]} {
+    error "no free spare $kind_master for $name"
+  }
+  set here [dict get $places $name]
+  set best ""
+  foreach inst [dict get $free $kind_master] {
+    set far [distance $here [center $inst]]
+    if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $inst] }
+  }
+  lassign $best far inst
+  dict set free $kind_master [lsearch -all -inline -not -exact [dict get $free $kind_master] $inst]
+  dict set chosen $name $inst
+  lappend assignment_report [format "%-28s %-18s %-28s %7.1f um from its target" [plain $name] $kind_master \
+    [$inst getName] [microns $far]]
+}
+
+# CONNECTIONS
+set touched {}
+set new_nets {}
+proc new_net {name} {
+  global block new_nets
+  if {[dict exists $new_nets $name]} { return [dict get $new_nets $name] }
+  if {[$block findNet $name] ne "NULL"} { error "net $name exists in the base" }
+  set net [odb::dbNet_create $block $name]
+  dict set new_nets $name $net
+  return $net
+}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} { $old setDoNotTouch 0 }
+  $net setDoNotTouch 0
+  touch $old
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# A spare flop's output keeps its net, which already carries the scan chain.
+foreach cell $eco_cells {
+  lassign $cell name master kind pins
+  if {$kind ne "flop"} continue
+  set inst [dict get $chosen $name]
+  foreach {pin connection} $pins {
+    if {$pin eq "Q" && [lindex $connection 0] eq "new"} {
+      dict set new_nets [lindex $connection 1] [[$inst findITerm Q] getNet]
+    }
+  }
+}
+
+set reset_report {}
+foreach cell $eco_cells {
+  lassign $cell name master kind pins
+  set inst [dict get $chosen $name]
+  $inst setDoNotTouch 0
+  foreach {pin connection} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+    lassign $connection type value detail
+    switch $type {
+      new {
+        set net [new_net $value]
+        if {[$iterm getNet] ne $net} { reconnect $iterm $net }
+      }
+      base { reconnect $iterm [base_net $value] }
+      pin {
+        set owner [$block findInst $value]
+        $owner setDoNotTouch 0
+        set net [new_net [unused_name "[$inst getName]_$detail"]]
+        [$owner findITerm $detail] connect $net
+        reconnect $iterm $net
+      }
+      clock {
+        lassign $connection type source name
+        if {$source eq "port"} {
+          set root [[$block findBTerm $name] getNet]
+        } else {
+          set root [[output_of [$block findInst $name]] getNet]
+        }
+        if {[lsearch -exact [lmap net [tree_nets $root] { $net getName }] [[$iterm getNet] getName]] < 0} {
+          error "spare [$inst getName] for $name/$pin is not clocked from $name"
+        }
+      }
+      tree {
+        set root [base_net $value]
+        set nets [tree_nets $root]
+        if {[lsearch -exact $nets [$iterm getNet]] < 0} {
+          set best ""
+          foreach net $nets {
+            if {[llength [loads_of $net]] >= $leaf_size} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set far [distance [center $inst] [center [$driver getInst]]]
+            if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $net] }
+          }
+          if {$best eq ""} { error "no net of the $value tree has room for [$inst getName]/$pin" }
+          reconnect $iterm [lindex $best 1]
+          lappend reset_report "[$inst getName]/$pin moved to [[lindex $best 1] getName]"
+        }
+      }
+      default { error "unknown connection $connection on $name/$pin" }
+    }
+  }
+}
+
+# HOOK PINS
+set old_nets {}
+foreach hook $eco_hooks {
+  lassign $hook inst_name pin connection
+  lassign $connection type value
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  lappend old_nets [$iterm getNet]
+  switch $type {
+    new { reconnect $iterm [new_net $value] }
+    base { reconnect $iterm [base_net $value] }
+    default { error "hook $inst_name/$pin cannot take $connection" }
+  }
+  $inst setDoNotTouch $kept
+  puts "ECO HOOK $inst_name/$pin now on [[$iterm getNet] getName]"
+}
+
+# NETS LEFT WITH THEIR DRIVER ALONE
+# Such a net goes and leaves that output open: the hook's old net and tie nets that lost every
+# spare input.
+set removed_nets {}
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL" || [dict exists $new_nets $name]} continue
+  if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+  lappend removed_nets $name
+  dict unset touched $name
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+  odb::dbNet_destroy $net
+}
+
+# WIRES
+# Every touched base net loses its wires and is routed again; new nets have none.
+set rerouted {}
+dict for {name net} $touched {
+  if {![dict exists $base_nets $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend rerouted $name
+}
+
+# FROZEN BASE
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { lappend changed "$name added"; continue }
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed "$name changed"
+  }
+}
+if {[llength $changed] || [llength [$block getInsts]] != [dict size $before]} {
+  error "the edit changed instances: [lrange $changed 0 9]"
+}
+
+# CHECKPOINT
+set channel [open $build_dir/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] { puts $channel $name }
+close $channel
+write_db $build_dir/eco_edit.odb
+write_def $build_dir/eco_edit.def
+
+# REPORT
+set counts {}
+dict for {name inst} $chosen { dict incr counts [[$inst getMaster] getName] }
+set report [open $report_dir/eco_spares.rpt w]
+puts $report "ECO $eco_name on spare cells"
+puts $report [format "spares used           %d of %d (%.2f%% of %d instances)" [dict size $chosen] $spare_count \
+  [expr {100.0 * [dict size $chosen] / [dict size $before]}] [dict size $before]]
+puts $report "base instances        unchanged ([dict size $before])"
+puts $report "nets touched          [dict size $touched] ([llength $rerouted] base nets rerouted, [dict size $new_nets] new)"
+puts $report "nets removed          [llength $removed_nets] $removed_nets"
+puts $report "reset pins moved      [llength $reset_report] $reset_report"
+puts $report ""
+puts $report "spares used by master"
+dict for {master count} $counts { puts $report [format "  %-24s %4d" $master $count] }
+puts $report ""
+puts $report "assignment"
+foreach line $assignment_report { puts $report "  $line" }
+close $report
+set input [open $report_dir/eco_spares.rpt]
+puts [read $input]
+close $input
