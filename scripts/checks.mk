@@ -324,3 +324,34 @@ report-coupling: $(BUILD)/final.spef $(BUILD)/final.def
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/report_coupling.py --spef $(BUILD)/final.spef --def $(BUILD)/final.def --net-of reset_tree_5_0:A \
 	  --nets $(COUPLING_NETS) --report $(BUILD)/reports/coupling.rpt | grep '^all'
+
+# NON-DEFAULT RULE SPACING
+# Every net routed by a non-default rule, on the final layout: how far it runs beside another net's
+# wire on the same layer, closer than the rule's spacing. Sign-off holds these nets to the LEF's
+# minimum spacing only. The bad case lays a crossbar wire at the minimum spacing along a net of
+# the reset tree's fourth level.
+NDR_DEF ?= $(BUILD)/final.def
+CHECKS_NDR = python3 scripts/check_ndr_spacing.py --lef $(TECH_LEF)
+
+.PHONY: check-ndr-spacing check-ndr-spacing-fault
+check-ndr-spacing: $(NDR_DEF)
+	$(call checks_run,$(CHECKS_DIR)/logs/ndr_spacing.log,$(CHECKS_NDR) --def $(NDR_DEF) \
+	  --report $(CHECKS_DIR)/ndr_spacing.rpt --neighbours $(CHECKS_DIR)/ndr_neighbours.txt)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/ndr_spacing.log,NDR_SPACING)
+
+check-ndr-spacing-fault: $(NDR_DEF)
+	@mkdir -p $(CHECKS_DIR)/logs
+	python3 tests/cases/ndr_neighbour.py $(NDR_DEF) $(CHECKS_DIR)/ndr_neighbour.def
+	$(call checks_run,$(CHECKS_DIR)/logs/ndr_spacing_fault.log,$(CHECKS_NDR) --def $(CHECKS_DIR)/ndr_neighbour.def \
+	  --report $(CHECKS_DIR)/ndr_neighbour.rpt)
+	$(call checks_expect_fault,$(CHECKS_DIR)/logs/ndr_spacing_fault.log,NDR_SPACING,close run: reset_tree_4_[0-9]+_net .* beside u_xbar.stray_lane_q)
+
+# SPARE CELLS
+# Spares by kind and region with their area, the utilization that they add, their clock pins per
+# leaf and their share of the idle window's power.
+.PHONY: report-spares
+report-spares: $(ACTIVITY_DIR)/activity.done $(POWER_DEF) $(POWER_SPEF)
+	@mkdir -p $(BUILD)/reports
+	$(call checks_openroad,$(CHECKS_DIR)/logs/report_spares.log,SPARES_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	  IDLE_SAIF=$(ACTIVITY_DIR)/idle.saif SPARES_REPORT=$(BUILD)/reports/spares.rpt,scripts/report_spares.tcl)
+	$(call checks_expect_pass,$(CHECKS_DIR)/logs/report_spares.log,SPARES)
