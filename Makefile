@@ -291,8 +291,9 @@ include scripts/checks.mk scripts/layer_diff.mk
 
 # LANDING CHECKS AND THE FULL SIGN-OFF
 # make signoff rebuilds every stage from the committed files, lays both ECO revisions into the
-# routed base, lays out the sixteen-lane derivative and its 150 MHz grade, runs the sign-off
-# command on all five, and the project's own checks on each; its failures are the next work.
+# routed base, lays out the sixteen-lane derivative and its 150 MHz grade, lays ECO one into the
+# grade's spares, runs the sign-off command on all six, and the project's own checks on each;
+# its failures are the next work.
 .PHONY: ci signoff
 ci:
 	scripts/ci.sh
@@ -304,10 +305,11 @@ SIGNOFF_FLAGS ?=
 # once with the checks took all 48 GB of the machine, and one run's process was killed.
 SIGNOFF_RUNS := alwar_ssq-base:signoff/alwar_ssq.toml alwar_ssq-eco1:signoff/alwar_ssq_eco1.toml \
   alwar_ssq-eco2:signoff/alwar_ssq_eco2.toml alwar_ssq_x16:signoff/alwar_ssq_x16.toml \
-  alwar_ssq_x16_150:signoff/alwar_ssq_x16_150.toml
+  alwar_ssq_x16_150:signoff/alwar_ssq_x16_150.toml alwar_ssq_x16_150-eco1:signoff/alwar_ssq_x16_150_eco1.toml
 SIGNOFF_JOBS ?= 3
 
-signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-handoff x16-150 x16-150-handoff
+signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-handoff x16-150 x16-150-handoff \
+  x16-150-eco1 x16-150-eco1-handoff
 	@mkdir -p build/signoff
 	status=0; \
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'run=$$1; \
@@ -315,7 +317,8 @@ signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-hando
 	  sh RUN & \
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power \
 	  eco1-idle-power eco2-idle-power check-derived lanes16 x16-checks x16-checks-faults x16-reports \
-	  lanes16-150 x16-150-checks x16-150-checks-faults x16-150-reports || status=1; \
+	  lanes16-150 x16-150-checks x16-150-checks-faults x16-150-reports x16-150-eco1-checks \
+	  x16-150-eco1-checks-faults || status=1; \
 	wait; \
 	for run in $(SIGNOFF_RUNS); do \
 	  log=build/signoff/$${run%%:*}.log; \

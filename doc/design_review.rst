@@ -296,3 +296,62 @@ weaknesses in Open items (Derivative).
        r40): no RSZ-9971 from the clock tree on, and the trunks' coupling share from 40% to
        33%, with no overflow in the channels. Still open: the rule did not lower the reset
        nets' coupling share (29% to 43% in every layout), and the reason was not found
+
+Findings on release 1.2
+-----------------------
+
+Release 1.2 was read again before the grade took spare cells (X-6 to X-9, from its files,
+pictures and run records alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X-6
+     - The grade's GDS had not been through the kit's extra DRC rules, though it carries
+       115,785 decap cells and double-spaced trunks, new to this project's layouts; an
+       extra-rule marker in the decap arrays or at a trunk would reach the chip unseen
+     - high
+     - the kit's main and extra rules run on the grade's final GDS
+       (signoff/alwar_ssq_x16_150_full_deck.toml): release 1.2's GDS passed with no marker in
+       5,286 s (r54), and so did the GDS with spares (r54). The metal-only revision's GDS was
+       not run through the full deck
+     - ``signoff run signoff/alwar_ssq_x16_150_full_deck.toml --only drc``, with ``-D build=``
+       for another build (r54)
+   * - X-7
+     - Nothing showed that the trunk rule's double spacing was kept, since sign-off holds those
+       nets to the LEF's spacing, and the reset nets' coupling share did not fall under the
+       rule for a cause not found
+     - medium
+     - an own check measures, per net with a rule, the run beside another net's wire on the
+       same layer closer than the rule's spacing, and fails above 5 um. The rule is kept: 0.0
+       um of close run on 107,566 um of rule wire in release 1.2 (r55). The cause: 41 to 48%
+       of the reset nets' coupling is to wires crossing above and below, which spacing does
+       not move, and on 67 to 85% of their length the track past the kept gap is taken, against
+       44% for the trunks. Shielding or a wider rule for the reset nets was not tried, and
+       stays listed
+     - ``make check-ndr-spacing`` and its bad case (``check-ndr-spacing-fault``, a wire at
+       minimum spacing along ``reset_tree_4_0_net`` for 478 um) in the grade's checks (r55)
+   * - X-8
+     - The grade's clock checks passed at the edge (clock slew 142.8 of 150 ps, port skew
+       0.484 of 0.5 ns), and 19 groups of registers in a second fence kept a shared leaf, while
+       a metal-only ECO can't touch the tree
+     - low
+     - wrong as to the margin carried: the spares themselves took port skew to 0.69 ns (r46),
+       and the fix (one inferred gate hung higher, r52) brought the grade back inside
+       sign-off's limits, not to 135 ps and 0.45 ns. Four fenced groups kept a shared leaf
+       where 22 had (r45). The 10% margin stays listed
+     - the grade's sign-off clocks check (r52), ``make x16-150-checks``
+   * - X-9
+     - The README had grown to about 330 lines, with three pictures, three release sections
+       and a long list of open items
+     - low
+     - fixed: the README keeps the design, one picture, the targets with their runs, the
+       status and how to build and test; the releases and open items moved to
+       doc/releases.rst and doc/open_items.rst
+     - reading the README

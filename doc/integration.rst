@@ -240,6 +240,26 @@ arcs are not the derivative's. A chip that balances its clock against the block,
 times its ports, must use the views of the grade it holds. The input and output budgets
 count from the mean arrival at the block's registers, as for the other blocks.
 
+The grade's spares and its metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade now carries 1,414 spare cells and 277 tie cells in its base layers (doc/plan.rst,
+Spare cells in the grade), so its layout, netlist and views are not release 1.2's. Its slot,
+pins and supply are as above. ECO one can be laid into it as the revision
+``alwar_ssq_x16_150-eco1`` (``make x16-150-eco1``, ``make x16-150-eco1-handoff``), which
+keeps every cell where it is and changes only metal and via layers:
+
+- Masks that differ from the grade's: Metal1 to Metal5 and Via1 to Via4 (r53). The base
+  layers (Activ, GatPoly, Cont, the implants and wells), the pins, TopVia1, TopMetal1,
+  TopVia2 and TopMetal2 are the same shape for shape (``make report-layer-diff``).
+- Its cell, netlist top, GDS top cell, LEF macro and libraries keep the name
+  ``alwar_ssq_x16_150``, as ECO one does in the block, so the chip tells the two apart by the
+  hand-off folder and by the ECO's behaviour, not by a register: the ID register reads
+  ``0x5351_0110`` in both. A chip that holds the revision must use the revision's views.
+- The revision does not meet 150 MHz: its sign-off reads setup at -1.3 ns on the path from the
+  write entries' used flags through the new logic into the issue decision (r53, Open items).
+  It is not released, and no chip should take it at 6.666 ns.
+
 Outline and layers
 ------------------
 

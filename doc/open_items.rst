@@ -52,22 +52,41 @@ Derivative
 150 MHz grade
 -------------
 
-- The rule at double spacing did not lower the coupling share of the reset tree's top
-  nets (29% to 43% in every layout from r35 to r40), and we did not find why. Repair's
-  RSZ-9971 cleared from the clock tree on only once the tree's third level was driven by
-  ``sg13g2_buf_16`` (runs r36 to r40). The stitching stage still prints it (0.71 of the
-  supply on ``reset_tree_3_3_net``, before the tree and the rule).
-- The grade's clock checks pass near their limits: clock slew 142.8 ps of 150 and port
-  skew 0.484 ns of 0.5 (r40). 19 groups of registers that share a leaf with another
-  fence's kept it, because the leaf's parent had no room for another buffer.
+- ECO one in the grade's spares (``alwar_ssq_x16_150-eco1``) misses 150 MHz: setup -1.016 ns
+  at the flow's slow corner (r53), on the path from ``u_arb.g_write[2].used`` through five
+  spares into the hook buffer and on to the AXI4 address registers. One mapping was tried;
+  the restructured patch that the period needs (the decision registered, with the same
+  outcomes at the ports) was not written, reviewed or laid in, so the revision is not signed
+  off and signoff/pending lists its misses. Release 1.3 was therefore not made.
+- The revision changes Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to Via3: on four
+  metal layers the router left two to nine faults beside held wires in every attempt (r47,
+  r49), and 258 Metal5 shapes of the grade are gone and 317 new in the revision (r53).
+- A tie net of the arbiter's group came out of the router as a Metal1 ring three times over
+  (r49). The revision's check counts such rings on tie-cell nets and lists them rather than
+  failing; r53 has none.
+- The spares moved the grade's clock checks: port skew went to 0.69 ns with them (r46) and
+  back inside the limit only with one inferred gate hung higher by name (``raised_gates``,
+  r52). The margins of 135 ps clock slew and 0.45 ns port skew were not reached or measured,
+  since sign-off prints these figures only when they fail. Four groups of registers that
+  share a leaf with another fence's kept it (19 in release 1.2).
+- The clean ``make signoff`` of all six designs was not run for this work. The grade with
+  spares was signed off from its own build (r52), the revision was judged by sign-off from its
+  own build (r53), and the released block and derivative were rebuilt with the new flow and
+  their final DEFs compared with their releases' (all four byte for byte).
+- The rule at double spacing is kept on every net (0.0 um of close run, r55), but it did
+  not lower the reset tree's top nets' coupling share (29% to 43%): 41% to 48% of it is to
+  wires crossing above and below, and on 67% to 85% of their length the track past the kept
+  gap is taken. Shielding or a wider rule for the reset nets was not tried. Repair's
+  RSZ-9971 still prints at the stitching stage (0.71 of the supply on
+  ``reset_tree_3_3_net``, before the tree and the rule).
 - The grade's banks are clocked up to 0.55 ns ahead of their read registers, taken from
   the banks' input slack (2.47 ns or more at r28). The clock skew that sign-off reports
-  for the grade, 0.736 ns, includes that lead.
+  for the grade includes that lead.
 - The grade's trial with decap cells placed after routing passed the kit's main DRC
   rules, but its routing check was stopped without a verdict (r36). The grade places them
   before its final route, so that check was not needed for its own layout.
-- The grade has not been through the kit's extra DRC rules, which the configuration and
-  the release bars leave out above 10,000 cells, nor has density been checked on it.
+- The kit's extra DRC rules ran on the grade's GDS (r54) but not on the revision's, and
+  density was checked on neither.
 
 Common to all designs
 ---------------------

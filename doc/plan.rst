@@ -739,3 +739,119 @@ registers at the pin edges of two banks, one on each side of a macro, on one lea
 wire ran around the column (192.7 ps of clock slew against 150, r39). A leaf's registers in
 a second fence get a leaf buffer of their own, driven from the leaf's parent where that has
 room (``split_fenced_leaves``).
+
+Spare cells in the grade
+------------------------
+
+The grade's base layers carry spare cells, so that a late change such as ECO one can be laid
+into a routed grade by changing metal and via layers only. We sized the set on ECO one first.
+Its patched RTL, synthesized at 6.666 ns onto the spare kinds alone, gives 174 new cells
+(r44): 73 ``xnor2``, 26 ``inv_1``, 20 ``a22oi``, 13 ``nor4``, 12 ``nand4``, five each of
+``a21oi`` and ``xor2``, four each of ``nand2``, ``nand3``, ``nor3`` and ``o21ai``, two ``nor2``
+and two flops, plus eight ``buf_2`` where synthesis buffers a high fanout. The arbiter's group
+holds that with about a third to spare. The kits hold the general set for small fixes
+elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - kind
+     - arbiter group
+     - each kit
+     - all (31 kits)
+   * - ``sg13g2_xnor2_1`` / ``xor2_1``
+     - 100 / 12
+     - 2 / 2
+     - 162 / 74
+   * - ``sg13g2_inv_1`` / ``inv_4``
+     - 36 / 4
+     - 4 / 1
+     - 160 / 35
+   * - ``sg13g2_nand2_1`` / ``nand3_1`` / ``nand4_1``
+     - 10 / 8 / 18
+     - 4 / 2 / 1
+     - 134 / 70 / 49
+   * - ``sg13g2_nor2_1`` / ``nor3_1`` / ``nor4_1``
+     - 10 / 8 / 18
+     - 4 / 2 / 1
+     - 134 / 70 / 49
+   * - ``sg13g2_a21oi_1`` / ``o21ai_1`` / ``a22oi_1``
+     - 10 / 10 / 28
+     - 2 / 2 / 2
+     - 72 / 72 / 90
+   * - ``sg13g2_mux2_1``
+     - 8
+     - 2
+     - 70
+   * - ``sg13g2_buf_2`` / ``buf_8``
+     - 8 / 2
+     - 2 / 1
+     - 70 / 33
+   * - ``sg13g2_sdfrbpq_1``
+     - 8
+     - 2
+     - 70
+   * - cells
+     - 298
+     - 36
+     - 1,414
+
+- The spares are placed after global placement (flow/spares.tcl). The arbiter's group takes the
+  arbiter's ECO room by the AXI4 pins, laid over its rows with even gaps, and joins the
+  arbiter's fence. The room's partial blockage goes, since the detailed placer keeps fenced cells
+  out of it, and the room's box stays on the block for the stages that find the ECO regions.
+- The kits stand at k-means centres of the unfenced registers of the access sequencer (6), the
+  execute sequencer (6), the register block (3) and the lanes (16). Kits at the banks' pin edges
+  joined their fences in a first layout, and the tree then split their leaves (r45).
+- Every input is tied low through a tie cell shared by at most 12 inputs (277 tie cells), and
+  every output stays open. Gates, tie cells and tie nets are dont_touch, so repair, buffering
+  and fill leave them. The spares are FIRM after the first legalization.
+- Each spare flop is clocked by the domain clock of the register nearest to it (its port or
+  the root gate above it, past any gate that synthesis inferred), takes that register's reset
+  and the scan enable, and is stitched into a chain of its clock with D tied. A flop that ECO
+  one uses is on the access gate's clock already, as the arbiter's registers are, so the change
+  adds no sink to the tree, and the scan flush covers the spares. The tree builder stops on a
+  dont_touch sink, so the flops are left free.
+- The spares add 18,374 um2 of cells and 1,508 um2 of tie cells to the 607,702 um2 of the
+  grade, so the starting utilization goes from 46.04% to 47.55%. ``make x16-150-reports``
+  writes the spares by kind and region, their clock pins per leaf and their share of the idle
+  window's power (report-spares).
+
+With the spare flops among its sinks, the tree under the access gate grew a level, and the AXI4
+read data registers behind ``clockgate$_5``, a gate that synthesis inferred, came 0.69 ns
+after the mean of the port registers (r46). That gate takes its clock from a net of its branch
+about 0.3 ns earlier (``raised_gates``, r52).
+
+ECO one in metal only
+---------------------
+
+The revision ``alwar_ssq_x16_150-eco1`` is ECO one (eco/eco1.patch on a copy of the grade's
+RTL) laid into the routed grade by reconnecting spares (``make x16-150-eco1``):
+
+1. Synthesis of the patched RTL onto the spare kinds alone (``SYNTH_CELLS``), with plain flops
+   whose scan twin is the spare flop.
+2. The cone behind the hook pin ``u_arb.u_read_offer.u_cell/A`` is copied out of that netlist
+   with its buffers (scripts/eco_cone.py ``--keep-buffers``), since no repair follows.
+3. Each new cell takes the nearest free spare of its kind to the mean of the nets it joins,
+   cells with the most base pins first (flow/eco_spares.tcl). A base net that would exceed the
+   fanout limit of eight gets a free spare buffer for its new loads. A new flop's spare must be
+   clocked from the flop's clock already, and its reset moves only if it sits on another tree.
+4. The touched nets lose their wires and are routed in a session of their own, read from the
+   DEF, in which every net with a wire above the allowed layers is special with its shapes
+   held (flow/eco_route.tcl). Their wiring is spliced into the edited DEF (flow/splice_nets.py),
+   and the result is checked for router rules, wiring and antennas (flow/eco_finish.tcl).
+
+On Metal1 to Metal4 the router did not close (r47): with every other net held it left nine
+violations, and with only the nets that have Metal5 wires held it left two or three, all beside
+held wires at the anchor registers' pins and in the arbiter's group. With Metal5 free it closed
+with none (r49), so the revision changes Metal1 to Metal5 and Via1 to Via4, and the grid's
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are frozen in its sign-off configuration.
+
+At 150 MHz the write-first rule does not fit one cycle on fixed spares. The first mapping left
+setup at -1.016 ns at the flow's slow corner (r53): from ``u_arb.g_write[2].used`` through five
+spare gates, two of them ``nor4_1`` driving 100 to 150 um of wire, into the hook buffer and the
+issue decision's logic to the AXI4 address registers. The block's ECO one cost 0.34 ns with
+fresh cells beside the hook and repair, and here the spares stand 80 to 150 um from the hook
+and the anchor registers. A restructured patch that registers the decision, such as the tile
+match registered as entries join the write queue, was not written in this work.

@@ -150,7 +150,7 @@ $(SPARE_ECO_DIR)/cone.md5: $(SPARE_ECO_DIR)/synth.v FORCE
 $(SPARE_ECO_DIR)/cone.tcl: $(SPARE_ECO_DIR)/cone.md5
 	$(call timed,$(SPARE_ECO_DIR)/logs/cone.log,python3 scripts/eco_cone.py --synth $(SPARE_ECO_DIR)/synth.v \
 	  --base $(BASE_BUILD)/final.v --liberty $(ECO_LIBERTY) --lef $(MACRO_LEFS) --pins $(eco1_pins) \
-	  --prefix eco1 --output $@)
+	  --prefix eco1 --keep-buffers --output $@)
 
 # Mapping onto spares, routing in a session of its own, splicing and checks
 $(SPARE_ECO_DIR)/edit.md5: $(SPARE_ECO_DIR)/cone.tcl FORCE

@@ -205,6 +205,7 @@ foreach cell $eco_cells {
 }
 
 set reset_report {}
+set anchored {}
 foreach cell $eco_cells {
   lassign $cell name master kind pins
   set inst [dict get $chosen $name]
@@ -218,7 +219,7 @@ foreach cell $eco_cells {
         set net [new_net $value]
         if {[$iterm getNet] ne $net} { reconnect $iterm $net }
       }
-      base { reconnect $iterm [base_net $value] }
+      base { dict lappend anchored $value $iterm }
       pin {
         set owner [$block findInst $value]
         $owner setDoNotTouch 0
@@ -257,6 +258,63 @@ foreach cell $eco_cells {
       default { error "unknown connection $connection on $name/$pin" }
     }
   }
+}
+
+# CONNECTIONS TO THE BASE
+# A base net takes its new loads while it keeps within the fanout limit. Beyond that, a free
+# spare buffer near the new loads joins the net and drives them, and where the net is full
+# already, it takes the base load nearest to them as well.
+proc free_buffer {here} {
+  global free
+  set best ""
+  foreach master [lsort [dict keys $free]] {
+    if {![string match sg13g2_buf_* $master]} continue
+    foreach inst [dict get $free $master] {
+      set far [distance $here [center $inst]]
+      if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $inst $master] }
+    }
+  }
+  if {$best eq ""} { error "no free spare buffer is left" }
+  lassign $best far inst master
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  return $inst
+}
+set buffered {}
+dict for {name iterms} $anchored {
+  set net [base_net $name]
+  set loads [llength [loads_of $net]]
+  if {$loads + [llength $iterms] <= $leaf_size} {
+    foreach iterm $iterms { reconnect $iterm $net }
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set here [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  set buffer [free_buffer $here]
+  $buffer setDoNotTouch 0
+  set output [new_net [unused_name [$buffer getName]_eco]]
+  set taken {}
+  if {$loads >= $leaf_size} {
+    set nearest ""
+    foreach load [loads_of $net] {
+      if {[[$load getInst] isDoNotTouch]} continue
+      set far [distance $here [center [$load getInst]]]
+      if {$nearest eq "" || $far < [lindex $nearest 0]} { set nearest [list $far $load] }
+    }
+    if {$nearest eq ""} { error "every load of $name is kept" }
+    set taken [lindex $nearest 1]
+  }
+  reconnect [$buffer findITerm A] $net
+  reconnect [output_of $buffer] $output
+  foreach iterm [concat $iterms $taken] { reconnect $iterm $output }
+  dict set chosen "buffer:$name" $buffer
+  lappend buffered "$name: [$buffer getName] drives [llength $iterms] new loads[expr {[llength $taken] ? { and one base load} : {}}]"
+  if {[llength $iterms] > $leaf_size} { error "$name has [llength $iterms] new loads, over the fanout limit of one buffer" }
 }
 
 # HOOK PINS
@@ -333,6 +391,8 @@ puts $report "base instances        unchanged ([dict size $before])"
 puts $report "nets touched          [dict size $touched] ([llength $rerouted] base nets rerouted, [dict size $new_nets] new)"
 puts $report "nets removed          [llength $removed_nets] $removed_nets"
 puts $report "reset pins moved      [llength $reset_report] $reset_report"
+puts $report "spare fanout buffers  [llength $buffered]"
+foreach line $buffered { puts $report "  $line" }
 puts $report ""
 puts $report "spares used by master"
 dict for {master count} $counts { puts $report [format "  %-24s %4d" $master $count] }

@@ -457,3 +457,103 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 2,052,355
      - r43_release_1_2.rst
+   * - r44
+     - working copy of 3f1f592
+     - ECO one synthesized onto the spare kinds: 174 cells
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - r44_x16_150_spare_cells.rst
+   * - r45
+     - working copy
+     - GDS with spares; sign-off: clocks FAIL (port skew 0.733 ns), all else PASS
+     - +0.222 (flow)
+     - 0
+     - +0.103 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r44_x16_150_spare_cells.rst
+   * - r46
+     - working copy
+     - GDS; sign-off: port skew 0.690 ns, input hold -0.023 ns
+     - +0.148 (flow)
+     - 0
+     - +0.101 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r44_x16_150_spare_cells.rst
+   * - r47
+     - working copy, on r46
+     - ECO routing on Metal1 to Metal4: 9, stalled at 10, and 2 violations
+     - —
+     - —
+     - —
+     - —
+     - 9 / 10 / 2
+     - —
+     - r47_x16_150_eco1_spares.rst
+   * - r48
+     - working copy
+     - tree builder's level balancing: final DEF r46's
+     - +0.148 (flow)
+     - 0
+     - +0.101 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r44_x16_150_spare_cells.rst
+   * - r49
+     - working copy
+     - GDS; sign-off: clock slew 159.25 ps; ECO routing: 3 violations on four layers, 0 on five
+     - +0.284 (flow)
+     - 0
+     - +0.108 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r44_x16_150_spare_cells.rst
+   * - r50
+     - working copy
+     - every inferred gate of port registers hung higher: global route overflow
+     - —
+     - —
+     - —
+     - 1
+     - —
+     - —
+     - r44_x16_150_spare_cells.rst
+   * - r51
+     - working copy
+     - one gate hung two levels higher: tree stage stopped
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - r44_x16_150_spare_cells.rst
+   * - r52
+     - working copy
+     - GDS; sign-off of the grade with spares: SIGNOFF PASS
+     - +0.193 (flow)
+     - 0
+     - +0.104 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r44_x16_150_spare_cells.rst
+   * - r53
+     - working copy, on r52
+     - ECO one on spares to GDS and views; layers Metal1 to Metal5, Via1 to Via4
+     - -1.016 (flow)
+     - -26.077
+     - +0.104 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r47_x16_150_eco1_spares.rst

@@ -232,6 +232,14 @@ foreach {label spec} [list arbiter $eco_arbiter lane_gate $eco_lane_gate] {
     verdict [expr {$distance <= $reach}] [format "eco %s: the %d cells of %s centre %.0f um from it" \
       $label $count $prefix $distance]
   }
+  # A room that took spare cells holds its group instead of free area.
+  set spares [lmap inst [$block getInsts] { expr {[string match spare_${label}_* [$inst getName]] ? $inst : [continue]} }]
+  if {!$found && [llength $spares]} {
+    set found 1
+    set expected [tcl::mathop::+ 0 {*}[dict values $spare_room_cells]]
+    set room_spares [llength [lmap inst $spares { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? [continue] : $inst} }]]
+    verdict [expr {$room_spares == $expected}] "eco $label: $room_spares spare cells in the room's group (settings give $expected)"
+  }
   if {!$found} { verdict 0 "eco $label: no partial blockage of its size" }
 }
 

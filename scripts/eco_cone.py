@@ -213,7 +213,8 @@ def read_macro_outputs(paths):
 
 # CONE
 class Cone:
-    def __init__(self, synth, base, library, prefix):
+    def __init__(self, synth, base, library, prefix, keep_buffers=False):
+        self.keep_buffers = keep_buffers
         self.synth = synth
         self.base = base
         self.library = library
@@ -321,7 +322,7 @@ class Cone:
             return self.connection[net]
         if kind in ("latch", "clock_gate"):
             fail(f"{cell} ({master}) is a new {kind}; only gates and flops can be added")
-        if kind == "gate" and re.match(r"sg13g2_buf_\d+$", master):
+        if kind == "gate" and re.match(r"sg13g2_buf_\d+$", master) and not self.keep_buffers:
             self.connection[net] = self.resolve(pins["A"])
             return self.connection[net]
 
@@ -414,6 +415,8 @@ def main():
     parser.add_argument("--pins", nargs="+", required=True, help="re-driven hook pins, INSTANCE/PIN")
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
     parser.add_argument("--output", required=True, help="Tcl file of the cone")
+    parser.add_argument("--keep-buffers", action="store_true",
+                        help="copy synthesis's buffers too, for a revision that no repair follows")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -429,7 +432,7 @@ def main():
         netlist.index(library)
         netlists.append(netlist)
     synth, base = netlists
-    cone = Cone(synth, base, library, arguments.prefix)
+    cone = Cone(synth, base, library, arguments.prefix, arguments.keep_buffers)
 
     # HOOK PINS
     hooks = []
