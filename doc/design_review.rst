@@ -319,8 +319,8 @@ pictures and run records alone).
      - high
      - the kit's main and extra rules run on the grade's final GDS
        (signoff/alwar_ssq_x16_150_full_deck.toml): release 1.2's GDS passed with no marker in
-       5,286 s (r54), and so did the GDS with spares (r54). The metal-only revision's GDS was
-       not run through the full deck
+       5,286 s (r54). The run on the GDS with spares is recorded in r54, and the metal-only
+       revision's GDS was not run through the full deck
      - ``signoff run signoff/alwar_ssq_x16_150_full_deck.toml --only drc``, with ``-D build=``
        for another build (r54)
    * - X-7
@@ -330,7 +330,8 @@ pictures and run records alone).
      - medium
      - an own check measures, per net with a rule, the run beside another net's wire on the
        same layer closer than the rule's spacing, and fails above 5 um. The rule is kept: 0.0
-       um of close run on 107,566 um of rule wire in release 1.2 (r55). The cause: 41 to 48%
+       um of close run on 107,566 um of rule wire in release 1.2 and on 112,750 um in the
+       grade with spares (r55). The cause: 41 to 48%
        of the reset nets' coupling is to wires crossing above and below, which spacing does
        not move, and on 67 to 85% of their length the track past the kept gap is taken, against
        44% for the trunks. Shielding or a wider rule for the reset nets was not tried, and

@@ -256,7 +256,7 @@ keeps every cell where it is and changes only metal and via layers:
   ``alwar_ssq_x16_150``, as ECO one does in the block, so the chip tells the two apart by the
   hand-off folder and by the ECO's behaviour, not by a register: the ID register reads
   ``0x5351_0110`` in both. A chip that holds the revision must use the revision's views.
-- The revision does not meet 150 MHz: its sign-off reads setup at -1.3 ns on the path from the
+- The revision does not meet 150 MHz: its sign-off reads setup at -1.214 ns on the path from the
   write entries' used flags through the new logic into the issue decision (r53, Open items).
   It is not released, and no chip should take it at 6.666 ns.
 

@@ -813,10 +813,12 @@ elsewhere.
   one uses is on the access gate's clock already, as the arbiter's registers are, so the change
   adds no sink to the tree, and the scan flush covers the spares. The tree builder stops on a
   dont_touch sink, so the flops are left free.
-- The spares add 18,374 um2 of cells and 1,508 um2 of tie cells to the 607,702 um2 of the
-  grade, so the starting utilization goes from 46.04% to 47.55%. ``make x16-150-reports``
-  writes the spares by kind and region, their clock pins per leaf and their share of the idle
-  window's power (report-spares).
+- The spares add 18,374 um2 of cells and 2,011 um2 of tie cells to the 607,702 um2 of the
+  grade, so the starting utilization goes from 46.04% to 47.58%. Their 70 flops put one clock
+  pin on each of 62 leaves, two on one and three on two. In the idle window they draw
+  0.013 mW of the 2.888 mW of standard-cell power (0.45%), and idle power stays at 4.4% of
+  the workload's 66.016 mW (r55). ``make x16-150-reports`` writes these figures by kind and
+  region (report-spares).
 
 With the spare flops among its sinks, the tree under the access gate grew a level, and the AXI4
 read data registers behind ``clockgate$_5``, a gate that synthesis inferred, came 0.69 ns

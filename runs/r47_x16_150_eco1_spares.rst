@@ -56,6 +56,22 @@ The revision (r53)
    ECO CHECKS 0 router violations, 0 wiring faults, 0 antenna violations
    final    slow  setup worst   -1.016  TNS    -26.077  failing 67
 
+Sign-off of the revision (``signoff run signoff/alwar_ssq_x16_150_eco1.toml``):
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, coverage, crossings, antenna, equiv,
+         parasitics, electrical, corners, grid, gatesim, macros, frozen (9 of 9), mutants, clocks,
+         constrained, exceptions, sdc, power, rtl
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -1.2141 ns (at least 0), u_arb.g_write[2].used$_DFFE_PN0P_/Q
+         to u_axi.ar_addr[7]$_DFFE_PN0P_/D; 80 of 10906 endpoints miss, by 33.78 ns in all
+
+``frozen`` held the base layers, the clock tree, the ports, the pins, the outline and the top
+metals; ``equiv`` proved the routed netlist equal to the revision's synthesized netlist, and
+``rtl`` to its patched RTL. signoff/pending lists the setup miss, and a run with that row
+reads ``OPEN slack``.
+
 The first build of the revision copied the cone without synthesis's buffers and joined every
 new load to its base net, and sign-off's electrical check found ``u_arb.read_head`` driving
 29 pins and a spare ``nor4_1`` driving 20, against the limit of 8; it also read setup at

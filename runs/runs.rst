@@ -557,3 +557,23 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - not recorded
      - r47_x16_150_eco1_spares.rst
+   * - r54
+     - release 1.2's GDS; then 582fa38's grade
+     - the kit's main and extra DRC rules: release 1.2 PASS, no marker (5,286 s)
+     - —
+     - —
+     - —
+     - —
+     - 0
+     - —
+     - r54_x16_150_full_deck.rst
+   * - r55
+     - 582fa38, the grade's own build
+     - own checks and bad cases of the grade with spares and of its ECO one revision
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - r55_x16_150_own_checks.rst
