@@ -70,9 +70,9 @@ Derivative
   since sign-off prints these figures only when they fail. Four groups of registers that
   share a leaf with another fence's kept it (19 in release 1.2).
 - The clean ``make signoff`` of all six designs was not run for this work. The grade with
-  spares was signed off from its own build (r52), the revision was judged by sign-off from its
-  own build (r53), and the released block and derivative were rebuilt with the new flow and
-  their final DEFs compared with their releases' (all four byte for byte).
+  spares passed every sign-off item from its own build (r52), the revision was judged by
+  sign-off from its own build (r53), and the released block and derivative were rebuilt with
+  the new flow and their final DEFs compared with their releases' (all four byte for byte).
 - The rule at double spacing is kept on every net (0.0 um of close run, r55), but it did
   not lower the reset tree's top nets' coupling share (29% to 43%): 41% to 48% of it is to
   wires crossing above and below, and on 67% to 85% of their length the track past the kept

@@ -63,7 +63,8 @@ Placement and the clock checks
    * - r52
      - ``clockgate$_5`` on the nearest net of its branch 0.3 to 0.55 ns ahead by the estimate
        (``raised_gates``), on r46's placement
-     - SIGNOFF PASS
+     - every item through ``ir`` PASS (clocks 16 of 16, slack 39 of 39); ``lvs`` and
+       ``drc`` PASS in a run of their own on the grade's build (see below)
 
 Along the way the tree stage hung on r46's first layout: a leaf that drove flops and a leaf
 buffer took that buffer's own output net as the parent of its new half, which closed a loop
@@ -83,5 +84,10 @@ on routed wire. Hung 0.33 ns higher, the gate's registers came at 1.641 ns (r52)
    r52  final slow setup +0.193 ns, hold +0.328 ns; fast setup +2.132, hold +0.104 (flow's view)
 
 r52's settings are the grade's, and ``make x16-150`` rebuilds its final DEF byte for byte
-(6d419123). Not done: the clock slew and port skew margins that X-8 asked for (135 ps and
+(6d419123). The machine ran out of memory while r52's sign-off run was in its last items
+(a stray run of ``make -n signoff`` had started three more sign-off runs, since make runs a
+recipe that calls make even under ``-n``), and the run ended after ``ir``. Its ``routing``,
+``lvs`` and ``drc`` items ran again on the grade's own build of the same DEF (``signoff run
+signoff/alwar_ssq_x16_150.toml --only routing,lvs,drc``): lvs 11 of 11 and drc 3 of 3
+PASS. Not done: the clock slew and port skew margins that X-8 asked for (135 ps and
 0.45 ns); the sign-off command prints these figures only when they fail.

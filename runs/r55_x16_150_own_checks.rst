@@ -39,7 +39,9 @@ The revision
 
 .. code-block:: text
 
-   CLOCKS CHECK PASSED (final layout)
+   CLOCKS (final layout), SCAN_SHIFT, IDLE_POWER, NDR_SPACING, VIEWS (three corners),
+   RESET_RELEASE (slow and fast), SAME_PINS (against the derivative's LEF), LAYER_DIFF: CHECK PASSED
+   PASS idle power: 2.888 mW is 4.4% of the workload's 66.064 mW, standard cells at the typical corner (at most 15%)
    PASS report: 8 chains of 5074 flops, netlist has 5074 scan flops
    PASS chain 0: length 712, 720 bits checked at scan_out[0], 0 wrong   (and chains 1 to 7)
    LAYER_DIFF CHECK PASSED (Metal1 to Metal5 and Via1 to Via4 differ; no other layer)

@@ -539,7 +539,7 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - r44_x16_150_spare_cells.rst
    * - r52
      - working copy
-     - GDS; sign-off of the grade with spares: SIGNOFF PASS
+     - GDS; sign-off of the grade with spares: every item PASS (routing, lvs and drc in a second run)
      - +0.193 (flow)
      - 0
      - +0.104 (flow)
