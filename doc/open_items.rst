@@ -69,6 +69,8 @@ Derivative
   r52). The margins of 135 ps clock slew and 0.45 ns port skew were not reached or measured,
   since sign-off prints these figures only when they fail. Four groups of registers that
   share a leaf with another fence's kept it (19 in release 1.2).
+- The grade with spares signs off with +0.005 ns of hold slack at the fast corner, against
+  +0.096 ns in release 1.2 (r56).
 - The clean ``make signoff`` of all six designs was not run for this work. The grade with
   spares passed every sign-off item from its own build (r52), the revision was judged by
   sign-off from its own build (r53), and the released block and derivative were rebuilt with

@@ -577,3 +577,13 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - —
      - —
      - r55_x16_150_own_checks.rst
+   * - r56
+     - fd1dbab, the grade's own build
+     - full sign-off ``--record`` of the grade with spares: SIGNOFF PASS (29 passed)
+     - +0.242
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - not recorded
+     - r56_x16_150_signoff.rst

@@ -106,16 +106,16 @@ alwar_ssq_x16_150,bench_recovery_end_ns,31707
 alwar_ssq_x16_150,bench_recovery_start_ns,30907
 alwar_ssq_x16_150,bench_workload_end_ns,184093
 alwar_ssq_x16_150,bench_workload_start_ns,19274
-alwar_ssq_x16_150,cell_area_um2,710795
+alwar_ssq_x16_150,cell_area_um2,732961
 alwar_ssq_x16_150,core_area_um2,4.23405e+06
 alwar_ssq_x16_150,die_area_um2,4.2877e+06
-alwar_ssq_x16_150,excepted_endpoints,10410
+alwar_ssq_x16_150,excepted_endpoints,10550
 alwar_ssq_x16_150,exceptions,12
-alwar_ssq_x16_150,hold_slack_ns,0.095908
+alwar_ssq_x16_150,hold_slack_ns,0.005267
 alwar_ssq_x16_150,max_delays_ns,6.4
 alwar_ssq_x16_150,period_ns,6.666
-alwar_ssq_x16_150,power_mw,77.1197
-alwar_ssq_x16_150,setup_slack_ns,0.250146
+alwar_ssq_x16_150,power_mw,76.9584
+alwar_ssq_x16_150,setup_slack_ns,0.242061
 alwar_ssq_x16_150,synth_cells,36620
-alwar_ssq_x16_150,timed_endpoints,31977
-alwar_ssq_x16_150,wire_length_um,4.71848e+06
+alwar_ssq_x16_150,timed_endpoints,32257
+alwar_ssq_x16_150,wire_length_um,4.74565e+06
