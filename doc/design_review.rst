@@ -319,8 +319,8 @@ pictures and run records alone).
      - high
      - the kit's main and extra rules run on the grade's final GDS
        (signoff/alwar_ssq_x16_150_full_deck.toml): release 1.2's GDS passed with no marker in
-       5,286 s (r54). The run on the GDS with spares is recorded in r54, and the metal-only
-       revision's GDS was not run through the full deck
+       5,286 s, and so did the GDS with spares in 6,533 s (r54). The metal-only revision's
+       GDS was not run through the full deck
      - ``signoff run signoff/alwar_ssq_x16_150_full_deck.toml --only drc``, with ``-D build=``
        for another build (r54)
    * - X-7

@@ -559,7 +559,7 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - r47_x16_150_eco1_spares.rst
    * - r54
      - release 1.2's GDS; then 582fa38's grade
-     - the kit's main and extra DRC rules: release 1.2 PASS, no marker (5,286 s)
+     - the kit's main and extra DRC rules: release 1.2 and the grade with spares PASS, no marker (5,286 and 6,533 s)
      - —
      - —
      - —
