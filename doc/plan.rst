@@ -855,5 +855,76 @@ setup at -1.016 ns at the flow's slow corner (r53): from ``u_arb.g_write[2].used
 spare gates, two of them ``nor4_1`` driving 100 to 150 um of wire, into the hook buffer and the
 issue decision's logic to the AXI4 address registers. The block's ECO one cost 0.34 ns with
 fresh cells beside the hook and repair, and here the spares stand 80 to 150 um from the hook
-and the anchor registers. A restructured patch that registers the decision, such as the tile
-match registered as entries join the write queue, was not written in this work.
+and the anchor registers. Of the 6.666 ns, the hook's output must arrive about 3.8 ns before
+the AXI4 address registers' edge, which leaves the new logic ahead of it only the flops'
+clock-to-output and one gate.
+
+Registered write-first decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision therefore takes ECO one with its offer registered (eco/eco1_registered.patch on a
+copy of the grade's RTL), with the same requests at the AXI4 ports in the same cycles. ECO one
+decides in the cycle itself: the offer is ``read_pending & ~write_first``, with
+``write_first = four_waiting | tile_hold | head_moved`` from its two flops ``tile_hold`` and
+``previous_head`` and the entries' used and issued flags. The registered form has one flop,
+``offer_read``, set at each edge to what ECO one's offer will be in the next cycle, and it
+drives the hook buffer directly, so that no gate lies between flops and the hook:
+
+.. code-block:: text
+
+   offer_read <= read_pending_next & ~write_first_next
+
+   read_pending_next = ~flush_reads & (read_push | read_count[1] | read_count[0] & ~read_pop)
+   write_first_next  = |tile_match                               (ECO one's tile_hold input)
+                     | write_push                                (ECO one's tile_hold input)
+                     | any_used & (read_empty | read_pop)        (tile_hold input; head moves)
+                     | three_waiting & (write_push | four_waiting) & ~write_take
+
+with ``tile_match`` ECO one's four compares of the head's tile against the entries in use,
+``three_waiting`` true when at least three entries wait, and ``read_push``, ``read_pop``,
+``write_push`` and ``write_take`` the arbiter's own terms. Each line matches one term of ECO
+one's offer in the next cycle t+1, computed in cycle t:
+
+1. ``read_pending`` at t+1, exactly: the read count holds 0 to 2, a flush empties it and drops
+   a push in the same cycle, and otherwise a push adds one and a pop takes one.
+2. ``tile_hold`` at t+1 is its input at t, the first three terms of ``write_first_next``
+   without the pop.
+3. ``four_waiting`` at t+1, exactly: a push adds one waiting entry, a take removes one, and a
+   response releases only an issued entry. Four wait at t+1 when none is taken at t and either
+   four wait at t or three wait and one is pushed; a push into a full queue reuses the entry
+   released in the same cycle, which was issued.
+4. ``head_moved`` at t+1 is a change of ``read_head`` with an entry in use at t+1. The head
+   changes by a pop, or by a flush, which empties the read queue, so that no read is offered
+   at t+1 and the hold does not matter. The registered form holds after a pop when an entry was
+   in use at t or one is pushed at t; ECO one holds when one is in use at t+1. The two differ
+   only when the pop's cycle released the last entry in use and pushed none. Then at t+1 no
+   entry is in use, so no write can be offered, and no read can be taken either, because the
+   AXI4 manager takes a read at most every second cycle (the pop's take sets ``ar_valid``,
+   and ``read_room`` needs it clear). Nothing is issued at t+1 in either form, and the state
+   after t+1 is the same.
+
+After a reset both forms offer nothing, since the read queue is empty. So in every cycle in
+which the manager can take a request, the offer is ECO one's, and the requests, their order
+and their cycles at the ports are ECO one's. The rule's own properties follow: no read is
+offered while an entry in use lies in its tile, a write is offered when four wait, and the
+hold ends after the last response to the tile. The cost is one flop fewer than ECO one and
+about fifteen gates more (``three_waiting``, the next read count and the take and pop terms,
+whose read of ``issue_ready`` synthesis copies from the manager); the four 20-bit compares
+are unchanged. The input of ``offer_read`` has the whole cycle, less the flop's setup: its
+latest terms come from the hook's own output through the take and pop terms, and from the
+head's tile through the compares.
+
+Two mapping rules serve the registered form (eco/eco.mk, flow/eco_spares.tcl). The room
+holds 100 ``xnor2`` and 12 ``xor2``, and with both kinds allowed synthesis chose 36 ``xor2``
+for the compares, so that the mapping took two dozen from kits 100 um and more from the
+arbiter, and the compare path missed by 1.0 ns (r57): the revision's synthesis leaves
+``xor2`` out. And the room holds 8 ``nor3`` for 10 needed; a NOR may take a wider NOR spare,
+whose extra inputs stay on their tie low, where that spare is nearer by more than 20 um than
+the nearest of its own kind.
+
+The revision is checked with ECO one's probed checks (offer, four waiting, release, stuck,
+read after response) at sixteen lanes and 6.666 ns, with sign-off's bench and mutants, and by
+an own check (``make eco1-same-ports``) that runs the probed bench on the grade with ECO one's
+patch and with the registered patch and compares, cycle by cycle, every change of the
+design's outputs. Its bad case is the grade without ECO one, whose traffic differs in the
+in-place run.
