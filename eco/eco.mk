@@ -109,10 +109,15 @@ eco1-idle-power eco2-idle-power: %-idle-power:
 # free spares of the routed grade, and the touched nets are routed on the lower metals in a
 # session of their own, every other wire held.
 SPARE_ECO_DIR := build/alwar_ssq_x16_150_eco1
-SPARE_ECO_PATCH := $(ECO_PATCHES)/eco1.patch
+# ECO one with its offer registered, so that no spare lies between flops and the hook (doc/plan.rst,
+# "Registered write-first decision"); make eco1-same-ports compares its outputs with ECO one's
+SPARE_ECO_PATCH := $(ECO_PATCHES)/eco1_registered.patch
 SPARE_KINDS = $(sort $(shell sed -n '/^set spare_\(room_cells\|kit\) {/,/^}/p' flow/settings_x16_150.tcl | \
   grep -o 'sg13g2_[a-z0-9_]*'))
-SPARE_SYNTH_CELLS = $(filter-out sg13g2_sdf%,$(SPARE_KINDS)) \
+# The room holds 100 xnor2 and 12 xor2, so the compares map onto xnor2 alone: with both kinds
+# allowed, synthesis chose 36 xor2 and the mapping took two dozen from kits far from the arbiter.
+SPARE_SYNTH_EXCLUDED := sg13g2_xor2_1
+SPARE_SYNTH_CELLS = $(filter-out sg13g2_sdf% $(SPARE_SYNTH_EXCLUDED),$(SPARE_KINDS)) \
   $(foreach flop,$(filter sg13g2_sdf%,$(SPARE_KINDS)),$(subst sg13g2_sdf,sg13g2_df,$(flop))) sg13g2_tielo sg13g2_tiehi
 spare_eco_sources := $(RTL_FILES)
 spare_eco_rtl := $(addprefix $(SPARE_ECO_DIR)/,$(RTL_FILES))
@@ -141,7 +146,7 @@ $(SPARE_ECO_DIR)/design.json: $(DESIGN_JSON) $(SPARE_ECO_DIR)/rtl/patched
 
 # Synthesis on the spare kinds alone
 $(SPARE_ECO_DIR)/synth.md5: $(SPARE_ECO_DIR)/rtl/patched FORCE
-	$(call stamp,$(spare_eco_rtl) $(SDC_FILES) tools/synth.tcl flow/settings_x16_150.tcl)
+	$(call stamp,$(spare_eco_rtl) $(SDC_FILES) tools/synth.tcl flow/settings_x16_150.tcl eco/eco.mk)
 $(SPARE_ECO_DIR)/synth.v: $(SPARE_ECO_DIR)/synth.md5
 	$(call run_synth_on,$(SPARE_SYNTH_CELLS))
 

@@ -146,25 +146,148 @@ set order [lsort -integer -decreasing -index 1 [lmap cell $eco_cells {
   list $cell $anchors
 }]]
 set chosen {}
+set allowed {}
+set own_kind {}
+set cell_kind {}
 set assignment_report {}
 foreach entry $order {
   lassign [lindex $entry 0] name master kind pins
   if {$kind eq "tie"} { error "$name: a new tie cell has no spare; the patch must not need a constant" }
   set kind_master [spare_master $master $kind]
-  if {![dict exists $free $kind_master] || ![llength [dict get $free $kind_master]]} {
-    error "no free spare $kind_master for $name"
+  set candidates [list $kind_master 0.0]
+  if {[dict exists $eco_wider_spares $kind_master]} {
+    foreach wider [dict get $eco_wider_spares $kind_master] {
+      lappend candidates $wider [expr {$eco_wider_penalty * $dbu}]
+    }
   }
   set here [dict get $places $name]
   set best ""
-  foreach inst [dict get $free $kind_master] {
-    set far [distance $here [center $inst]]
-    if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $inst] }
+  foreach {candidate penalty} $candidates {
+    if {![dict exists $free $candidate]} continue
+    foreach inst [dict get $free $candidate] {
+      set far [distance $here [center $inst]]
+      if {$best eq "" || $far + $penalty < [lindex $best 0] + [lindex $best 3]} {
+        set best [list $far $inst $candidate $penalty]
+      }
+    }
   }
-  lassign $best far inst
-  dict set free $kind_master [lsearch -all -inline -not -exact [dict get $free $kind_master] $inst]
+  if {$best eq ""} { error "no free spare $kind_master for $name" }
+  lassign $best far inst spare_kind
+  dict set free $spare_kind [lsearch -all -inline -not -exact [dict get $free $spare_kind] $inst]
   dict set chosen $name $inst
-  lappend assignment_report [format "%-28s %-18s %-28s %7.1f um from its target" [plain $name] $kind_master \
-    [$inst getName] [microns $far]]
+  dict set allowed $name [dict keys $candidates]
+  dict set own_kind $name $kind_master
+  dict set cell_kind $name $kind
+}
+
+# REFINEMENT
+# Nearest-first leaves a cell whose target lies between its neighbours and a far anchor on a
+# spare out there, with long wires both ways. Moves to a free spare and swaps between two new
+# cells, among the kinds each may take, are kept while they shorten the half perimeter of the
+# nets that the new cells join (base pins fixed), the wider-kind penalty counted as length.
+set spot {}
+set cell_nets {}
+dict for {name inst} $chosen { dict set spot $name [center $inst] }
+dict for {key names} $members {
+  foreach name [lsort -unique $names] { dict lappend cell_nets $name $key }
+}
+proc net_length {key} {
+  global members fixed_points spot
+  set xs {}
+  set ys {}
+  foreach name [dict get $members $key] {
+    lassign [dict get $spot $name] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[dict exists $fixed_points $key]} {
+    foreach point [dict get $fixed_points $key] {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc cells_length {names} {
+  global cell_nets
+  set keys {}
+  foreach name $names {
+    if {[dict exists $cell_nets $name]} { lappend keys {*}[dict get $cell_nets $name] }
+  }
+  set total 0
+  foreach key [lsort -unique $keys] { incr total [net_length $key] }
+  return $total
+}
+proc kind_penalty {name kind} {
+  global own_kind eco_wider_penalty dbu
+  expr {$kind eq [dict get $own_kind $name] ? 0 : int($eco_wider_penalty * $dbu)}
+}
+set refine_reach [expr {400 * $dbu}]    ;# a move goes no further than this
+set refine_moves 0
+set refine_swaps 0
+set refine_before [cells_length [dict keys $chosen]]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set improved 0
+  foreach name [dict keys $chosen] {
+    if {[dict get $cell_kind $name] eq "flop"} continue
+    set inst [dict get $chosen $name]
+    set kind [[$inst getMaster] getName]
+    set home [dict get $spot $name]
+    set now [expr {[cells_length [list $name]] + [kind_penalty $name $kind]}]
+    set best [list 0 {}]
+    foreach candidate [dict get $allowed $name] {
+      if {![dict exists $free $candidate]} continue
+      foreach other [dict get $free $candidate] {
+        set there [center $other]
+        if {[distance $home $there] > $refine_reach} continue
+        dict set spot $name $there
+        set delta [expr {[cells_length [list $name]] + [kind_penalty $name $candidate] - $now}]
+        if {$delta < [lindex $best 0]} { set best [list $delta [list move $other $candidate]] }
+      }
+    }
+    dict set spot $name $home
+    foreach peer [dict keys $chosen] {
+      if {$peer eq $name} continue
+      set peer_inst [dict get $chosen $peer]
+      set peer_kind [[$peer_inst getMaster] getName]
+      if {$peer_kind ni [dict get $allowed $name] || $kind ni [dict get $allowed $peer]} continue
+      set peer_home [dict get $spot $peer]
+      set pair_now [expr {[cells_length [list $name $peer]] + [kind_penalty $name $kind] + [kind_penalty $peer $peer_kind]}]
+      dict set spot $name $peer_home
+      dict set spot $peer $home
+      set delta [expr {[cells_length [list $name $peer]] + [kind_penalty $name $peer_kind] + [kind_penalty $peer $kind] - $pair_now}]
+      dict set spot $name $home
+      dict set spot $peer $peer_home
+      if {$delta < [lindex $best 0]} { set best [list $delta [list swap $peer]] }
+    }
+    lassign $best delta action
+    if {$delta >= 0} continue
+    set improved 1
+    if {[lindex $action 0] eq "move"} {
+      lassign $action - other candidate
+      dict set free $candidate [lsearch -all -inline -not -exact [dict get $free $candidate] $other]
+      dict lappend free $kind $inst
+      dict set chosen $name $other
+      dict set spot $name [center $other]
+      incr refine_moves
+    } else {
+      set peer [lindex $action 1]
+      set peer_inst [dict get $chosen $peer]
+      dict set chosen $name $peer_inst
+      dict set chosen $peer $inst
+      dict set spot $name [center $peer_inst]
+      dict set spot $peer $home
+      incr refine_swaps
+    }
+  }
+  if {!$improved} break
+}
+set refine_after [cells_length [dict keys $chosen]]
+puts [format "refinement: %d passes, %d moves, %d swaps, new cells' nets %.0f um to %.0f um" \
+  [expr {$pass + 1}] $refine_moves $refine_swaps [microns $refine_before] [microns $refine_after]]
+dict for {name inst} $chosen {
+  lappend assignment_report [format "%-28s %-18s %-28s %7.1f um from its target" [plain $name] \
+    [[$inst getMaster] getName] [$inst getName] [microns [distance [dict get $places $name] [center $inst]]]]
 }
 
 # CONNECTIONS

@@ -99,3 +99,9 @@ set raised_gates {clockgate$_5 0.3}
 # beside held wires at the anchor registers' pins in every attempt (r47); with Metal5 free too,
 # so that no wire is held, it closed (r49).
 set eco_route_layers Metal1-Metal5
+
+# A NOR of the revision may take a wider NOR spare, whose extra inputs stay on their tie low,
+# where that spare is nearer than the nearest of its own kind by more than the penalty (um). The
+# room holds 8 nor3 and the registered ECO one needs 10; the two others came from kits 100 um off.
+set eco_wider_spares {sg13g2_nor2_1 {sg13g2_nor3_1 sg13g2_nor4_1} sg13g2_nor3_1 {sg13g2_nor4_1}}
+set eco_wider_penalty 20.0

@@ -1,5 +1,7 @@
 # ECO one in the 150 MHz grade, laid into the routed grade by reconnecting its spare cells
-# (make x16-150-eco1). Its function is the block's ECO one; its targets are the grade's.
+# (make x16-150-eco1). Its function is the block's ECO one with the offer registered
+# (eco/eco1_registered.patch), which gives the same outputs in the same cycles
+# (make eco1-same-ports); its targets are the grade's.
 include = ["signoff/alwar_ssq_x16_150.limits.toml", "signoff/alwar_ssq_common.toml"]
 name = "alwar_ssq_x16_150-eco1"
 design = "$build/design.json"

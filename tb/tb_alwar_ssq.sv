@@ -292,6 +292,11 @@ module tb_alwar_ssq;
   `include "ssq_eco2_checks.svh"
 `endif
 
+  // Outputs for a comparison of two revisions' traffic
+`ifdef SSQ_PORT_TRACE
+  `include "ssq_port_trace.svh"
+`endif
+
   initial begin
     real limit_us;
     limit_us = 4000.0;

@@ -97,3 +97,62 @@ $(addsuffix -bench,$(ECO_NAMES)): %-bench: $(LANES_DIR)/%_bench/obj/Vtb_alwar_ss
 	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
 	  then echo "$* $$run: pass"; else echo "$* $$run: FAIL"; grep -m 1 'BENCH FAIL\|%Error' $$log; failed=1; fi; \
 	done; exit $$failed
+
+# ECO ONE REGISTERED IN THE GRADE
+# The grade's metal-only revision takes ECO one with its offer registered
+# (eco/eco1_registered.patch). Its probed bench runs with ECO one's checks at sixteen lanes and
+# 6.666 ns beside the grade with ECO one's own patch, each run writing the design's outputs
+# (SSQ_PORT_TRACE), and both must pass and give the same outputs in the same cycles. The bad
+# case compares ECO one with the grade without it, whose outputs must differ.
+PORTS_DIR  ?= build/eco1_ports
+PORTS_TOP  := alwar_ssq_x16_150
+PORTS_BUILDS := eco1 eco1_registered grade
+
+$(PORTS_DIR)/tb_alwar_ssq.sv: tb/tb_alwar_ssq.sv
+	mkdir -p $(@D)
+	sed 's/^  `SSQ_DUT dut (/  $(PORTS_TOP) dut (/' $< > $@
+	grep -q '^  $(PORTS_TOP) dut ($$' $@
+
+$(foreach build,$(PORTS_BUILDS),$(PORTS_DIR)/$(build)/obj/Vtb_alwar_ssq): $(PORTS_DIR)/%/obj/Vtb_alwar_ssq: \
+  $(wildcard eco/eco1*.patch) $(wildcard rtl/*.v) $(LANES_BENCH) $(wildcard tb/*.svh) $(PORTS_DIR)/tb_alwar_ssq.sv \
+  $(LANES_DIR)/lanes16/cells.v
+	rm -rf $(PORTS_DIR)/$*
+	mkdir -p $(PORTS_DIR)/$*
+	cp -r rtl $(PORTS_DIR)/$*/rtl
+	if [ $* != grade ]; then patch -s -d $(PORTS_DIR)/$* -p1 < eco/$*.patch; fi
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_alwar_ssq \
+	  -Mdir $(@D) +define+FUNCTIONAL +define+SSQ_PROBES +define+SSQ_PORT_TRACE \
+	  $(if $(filter grade,$*),,+define+SSQ_ECO1) +incdir+tb \
+	  $(LANES_MODELS) $(LANES_DIR)/lanes16/cells.v $(PORTS_DIR)/$*/rtl/*.v $(LANES_BENCH) \
+	  $(PORTS_DIR)/tb_alwar_ssq.sv > $(PORTS_DIR)/$*/build.log 2>&1
+
+# $(call ports_compare,FIRST,SECOND,RUNS): each run of both builds, which must pass, then their
+# traces compared; prints one line a run and fails on a bench failure or a difference
+ports_compare = failed=0; for run in $(3); do \
+	  args=$$(echo "+test=$$run" | sed 's/+seed/ +seed/'); \
+	  name=$$(echo $$run | tr '+=' '__'); \
+	  for build in $(1) $(2); do \
+	    $(PORTS_DIR)/$$build/obj/Vtb_alwar_ssq $$args +period_ns=6.666 +port_trace=$(PORTS_DIR)/$$build/$$name.trace \
+	      > $(PORTS_DIR)/$$build/$$name.log 2>&1; \
+	    if ! grep -qx 'BENCH PASS' $(PORTS_DIR)/$$build/$$name.log || grep -q 'BENCH FAIL' $(PORTS_DIR)/$$build/$$name.log || \
+	      ! test -s $(PORTS_DIR)/$$build/$$name.trace; then \
+	      echo "$$build $$run: FAIL"; grep -m 1 'BENCH FAIL\|%Error' $(PORTS_DIR)/$$build/$$name.log; failed=1; fi; \
+	  done; \
+	  if cmp -s $(PORTS_DIR)/$(1)/$$name.trace $(PORTS_DIR)/$(2)/$$name.trace; then \
+	    echo "$$run: $(1) and $(2) give the same outputs ($$(wc -l < $(PORTS_DIR)/$(1)/$$name.trace) changes)"; \
+	  else \
+	    echo "$$run: $(1) and $(2) differ, first at:"; \
+	    diff $(PORTS_DIR)/$(1)/$$name.trace $(PORTS_DIR)/$(2)/$$name.trace | head -3; failed=1; fi; \
+	done
+
+.PHONY: eco1-same-ports eco1-same-ports-fault
+eco1-same-ports: $(PORTS_DIR)/eco1/obj/Vtb_alwar_ssq $(PORTS_DIR)/eco1_registered/obj/Vtb_alwar_ssq
+	@$(call ports_compare,eco1,eco1_registered,$(LANES_RUNS)); \
+	  if [ $$failed = 0 ]; then echo "ECO1 SAME PORTS CHECK PASSED"; else echo "ECO1 SAME PORTS CHECK FAILED"; exit 1; fi
+
+# Expected to fail: the grade without ECO one is its own first build, its traffic differs in
+# the in-place run, and the failure must come from the comparison, not from a bench failure
+eco1-same-ports-fault: $(PORTS_DIR)/eco1/obj/Vtb_alwar_ssq $(PORTS_DIR)/grade/obj/Vtb_alwar_ssq
+	@output=$$($(call ports_compare,grade,eco1,inplace); exit $$failed); code=$$?; echo "$$output"; \
+	  if [ $$code != 0 ] && echo "$$output" | grep -q 'grade and eco1 differ' && ! echo "$$output" | grep -q ': FAIL$$'; \
+	  then echo "ECO1 SAME PORTS FAULT CAUGHT"; else echo "ECO1 SAME PORTS FAULT MISSED"; exit 1; fi
