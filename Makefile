@@ -318,7 +318,8 @@ signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-hando
 	$(MAKE) -k checks checks-faults xcheck xcheck-fault eco1-bench eco2-bench check-idle-power \
 	  eco1-idle-power eco2-idle-power check-derived lanes16 x16-checks x16-checks-faults x16-reports \
 	  lanes16-150 x16-150-checks x16-150-checks-faults x16-150-reports x16-150-eco1-checks \
-	  x16-150-eco1-checks-faults eco1-same-ports eco1-same-ports-fault || status=1; \
+	  x16-150-eco1-checks-faults eco1-same-ports eco1-same-ports-fault eco1-registered-faults eco1-arb-pair \
+	  eco1-arb-pair-faults || status=1; \
 	wait; \
 	for run in $(SIGNOFF_RUNS); do \
 	  log=build/signoff/$${run%%:*}.log; \

@@ -356,3 +356,76 @@ pictures and run records alone).
        status and how to build and test; the releases and open items moved to
        doc/releases.rst and doc/open_items.rst
      - reading the README
+
+Review of the registered write-first decision
+---------------------------------------------
+
+The grade's metal-only revision registers ECO one's offer (doc/plan.rst, "Registered
+write-first decision"). The changed plan went to one reviewer with the requirements, the
+architecture, the interface and the plan alone. The reviewer worked the cases through a
+cycle-level model of the arbiter with both forms side by side, over every reachable state
+(51,400) and every reading of the plan that they found open, and found no port difference
+and no case breaking the rule's properties. Their findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - The check plan cannot see a wrong term: its one bad case, the grade without ECO one,
+       differs only by the tile hold in the in-place run. With the next four-waiting term
+       deleted, the ports differ only when four writes wait behind a stalled write channel
+       with a read of another tile queued, which a run may never make
+     - medium
+     - probes in the revision's bench rebuild ECO one's flops and check every cycle's take
+       against ECO one's, and count the derivation's cases. The forms without the pop or the
+       push term stop a run there. The two four-waiting forms pass every run of the block:
+       four waiting entries leave the manager write room, so four writes never wait two
+       cycles running in the block, and its ports cannot show the term. The arbiters alone,
+       side by side on random inputs and room, catch all four
+     - ``make eco1-same-ports``, ``make eco1-registered-faults``, ``make eco1-arb-pair`` and
+       ``make eco1-arb-pair-faults`` (r58)
+   * - E1-2
+     - The flop's input logic reads the hook's output, so spare gates 80 to 150 um away load
+       the net that starts the path to the AXI4 address registers, which failed in r53, and
+       the plan's timing argument does not count it
+     - medium
+     - kept, and measured: with the loads on it, the hook's path to ``u_axi.ar_addr[7]`` has
+       +0.885 ns at sign-off's slow corner, and the revision's worst setup is the grade's own
+       (+0.242 ns). A copy of the offer for the input logic was not needed
+     - the revision's sign-off ``slack`` (r57)
+   * - E1-3
+     - The flop's input timing was asserted, not counted: the 20-bit compare is about seven
+       spare levels, about 5.3 ns against 5.8 ns by r53's cost a level
+     - low
+     - counted: the input of ``offer_read`` has +0.982 ns at sign-off's slow corner, after a
+       mapping pass that shortened the new nets by 16%
+     - the revision's sign-off ``slack`` (r57)
+   * - E1-4
+     - The derivation needs a flush to empty the read queue, and nothing checks it; a read
+       pushed in the flush cycle that survived would be offered into a tile with a write in
+       use
+     - low
+     - the base drops a push in the flush cycle and empties the queue (``read_push`` has
+       ``~flush_reads``), and the probes check the queue empty after every flush and that no
+       read is taken two cycles running, the other fact the derivation needs
+     - the revision's probed bench, all twelve runs (r58)
+   * - E1-5
+     - The spare stock was not counted again for the registered patch; r44's mapping had
+       used all eight ``buf_2`` of the arbiter's group
+     - low
+     - counted by the mapping's report: 189 spares, 174 from the group and 13 from the
+       nearest access kit (among them one ``buf_2`` and one ``buf_8``), one spare buffer for
+       ``u_arb.read_head``
+     - build/alwar_ssq_x16_150_eco1/reports/eco_spares.rpt (r57)
+
+Points that the reviewer found open were settled in the plan: the offer flop drives the hook
+with no gate, so no complement of ``read_pending`` is needed; a flush drops a push in its
+own cycle and sets the head to entry 0; an entry stays in use until the cycle after its
+response; an offered read holds back every write; and the flop takes the access gate's
+leaf and the core reset. The interface now states ECO one's rule at the ports.

@@ -612,6 +612,12 @@ Where requests meet
        the manager takes it until its response returns, and the four entries are shared by
        waiting and issued writes. AXI4 orders nothing between the channels, so a fetch
        that overlaps a pending drain is only safe behind an in-place steer
+   * - read and write in one 4 KB tile over AXI4, in the ECO one revisions
+       (``alwar_ssq-eco1``, ``alwar_ssq_x16_150-eco1``)
+     - a write is issued first once four writes wait, and a read whose tile (address bits
+       31:12) holds a write entry in use, waiting or issued, is held: ``arvalid`` for it rises
+       only after the response to the last such write. The grade's revision registers the
+       decision a cycle ahead and issues the same requests in the same cycles
    * - steer and tokens in flight
      - in_ready and in_free tokens of the old epoch are dropped by their receiver, since
        the slots they name are returned by the steer, and the access side empties the

@@ -880,7 +880,8 @@ drives the hook buffer directly, so that no gate lies between flops and the hook
                      | any_used & (read_empty | read_pop)        (tile_hold input; head moves)
                      | three_waiting & (write_push | four_waiting) & ~write_take
 
-with ``tile_match`` ECO one's four compares of the head's tile against the entries in use,
+with ``tile_match`` ECO one's four compares of the head's tile against the entries in use (whose
+OR ECO one registers as ``tile_hold``),
 ``three_waiting`` true when at least three entries wait, and ``read_push``, ``read_pop``,
 ``write_push`` and ``write_take`` the arbiter's own terms. Each line matches one term of ECO
 one's offer in the next cycle t+1, computed in cycle t:
@@ -922,9 +923,28 @@ arbiter, and the compare path missed by 1.0 ns (r57): the revision's synthesis l
 whose extra inputs stay on their tie low, where that spare is nearer by more than 20 um than
 the nearest of its own kind.
 
+The derivation rests on four facts of the base, which the revision keeps: a flush empties
+the read queue, drops a read pushed in its own cycle and sets the head to entry 0; a write
+entry stays in use until the cycle after its response; an offered read holds back every
+write, since ``issue_write`` is the offer's complement; and the manager's ``read_room`` needs
+``ar_valid`` clear. The flop is a spare scan flop of the arbiter's group, clocked from the
+access gate's leaf and reset by the core reset, as ECO one's flops are.
+
 The revision is checked with ECO one's probed checks (offer, four waiting, release, stuck,
 read after response) at sixteen lanes and 6.666 ns, with sign-off's bench and mutants, and by
-an own check (``make eco1-same-ports``) that runs the probed bench on the grade with ECO one's
+two own checks. ``make eco1-same-ports`` runs the probed bench on the grade with ECO one's
 patch and with the registered patch and compares, cycle by cycle, every change of the
-design's outputs. Its bad case is the grade without ECO one, whose traffic differs in the
-in-place run.
+design's outputs; its bad case is the grade without ECO one, whose traffic differs in the
+in-place run. In the registered revision's bench, probes rebuild ECO one's two flops from the
+same registers and check in every cycle that the revision takes the request ECO one would
+take, that the read queue is empty after a flush and that no read is taken two cycles
+running, and count the derivation's cases that each run reaches. In the block, four writes
+never wait two cycles running: four waiting entries mean none is issued, so the manager has
+write room and takes one at once. The next four-waiting term therefore changes nothing that
+the block's bench can see, and a third check, ``make eco1-arb-pair`` (tb/tb_arb_pair.sv), runs
+the two arbiters alone side by side on the same random inputs, with the manager's room drawn
+at random but no read taken two cycles running, and compares every cycle's take. Four wrong
+forms of the offer (no next four-waiting term, the current four-waiting in its place, no pop
+term, no push term) must each give a mismatch there (``make eco1-arb-pair-faults``), and the
+two without the pop or the push term must also stop a run of the block's bench
+(``make eco1-registered-faults``).

@@ -1,10 +1,10 @@
   // ECO ONE, WRITE FIRST
   // Probes of the arbiter's write-first rule. Like the other probes they sample at the falling
   // clock edge, between the design's updates. +eco1_checks=MASK (hex, bit 0 offer, 1 four waiting,
-  // 2 held read released, 3 held read stuck, 4 read after response) leaves checks out, so that
-  // each can be seen failing alone.
+  // 2 held read released, 3 held read stuck, 4 read after response, 5 the registered offer's
+  // takes) leaves checks out, so that each can be seen failing alone.
   string eco1_test;
-  int    eco1_checks = 'h1F;
+  int    eco1_checks = 'h3F;
 
   initial begin
     if (!$value$plusargs("test=%s", eco1_test)) eco1_test = "workload";

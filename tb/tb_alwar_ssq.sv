@@ -288,6 +288,9 @@ module tb_alwar_ssq;
 `ifdef SSQ_ECO1
   `include "ssq_eco1_checks.svh"
 `endif
+`ifdef SSQ_ECO1_REGISTERED
+  `include "ssq_eco1_registered_checks.svh"
+`endif
 `ifdef SSQ_ECO2
   `include "ssq_eco2_checks.svh"
 `endif

@@ -102,8 +102,10 @@ $(addsuffix -bench,$(ECO_NAMES)): %-bench: $(LANES_DIR)/%_bench/obj/Vtb_alwar_ss
 # The grade's metal-only revision takes ECO one with its offer registered
 # (eco/eco1_registered.patch). Its probed bench runs with ECO one's checks at sixteen lanes and
 # 6.666 ns beside the grade with ECO one's own patch, each run writing the design's outputs
-# (SSQ_PORT_TRACE), and both must pass and give the same outputs in the same cycles. The bad
-# case compares ECO one with the grade without it, whose outputs must differ.
+# (SSQ_PORT_TRACE), and both must pass and give the same outputs in the same cycles. The
+# revision's bench also rebuilds ECO one's flops and checks every cycle's take against them
+# (SSQ_ECO1_REGISTERED). The bad case compares ECO one with the grade without it, whose outputs
+# must differ, and make eco1-registered-faults runs two wrong forms of the registered offer.
 PORTS_DIR  ?= build/eco1_ports
 PORTS_TOP  := alwar_ssq_x16_150
 PORTS_BUILDS := eco1 eco1_registered grade
@@ -122,7 +124,7 @@ $(foreach build,$(PORTS_BUILDS),$(PORTS_DIR)/$(build)/obj/Vtb_alwar_ssq): $(PORT
 	if [ $* != grade ]; then patch -s -d $(PORTS_DIR)/$* -p1 < eco/$*.patch; fi
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_alwar_ssq \
 	  -Mdir $(@D) +define+FUNCTIONAL +define+SSQ_PROBES +define+SSQ_PORT_TRACE \
-	  $(if $(filter grade,$*),,+define+SSQ_ECO1) +incdir+tb \
+	  $(if $(filter grade,$*),,+define+SSQ_ECO1) $(if $(filter eco1_registered,$*),+define+SSQ_ECO1_REGISTERED) +incdir+tb \
 	  $(LANES_MODELS) $(LANES_DIR)/lanes16/cells.v $(PORTS_DIR)/$*/rtl/*.v $(LANES_BENCH) \
 	  $(PORTS_DIR)/tb_alwar_ssq.sv > $(PORTS_DIR)/$*/build.log 2>&1
 
@@ -156,3 +158,84 @@ eco1-same-ports-fault: $(PORTS_DIR)/eco1/obj/Vtb_alwar_ssq $(PORTS_DIR)/grade/ob
 	@output=$$($(call ports_compare,grade,eco1,inplace); exit $$failed); code=$$?; echo "$$output"; \
 	  if [ $$code != 0 ] && echo "$$output" | grep -q 'grade and eco1 differ' && ! echo "$$output" | grep -q ': FAIL$$'; \
 	  then echo "ECO1 SAME PORTS FAULT CAUGHT"; else echo "ECO1 SAME PORTS FAULT MISSED"; exit 1; fi
+
+# Wrong forms of the registered offer, each a patch in tests/cases on top of the revision's.
+# In the block's bench, those without the pop or the push term must stop a run on the per-cycle
+# take check (the first run that fails ends a case). The other two change the offer only where
+# four writes wait two cycles running, which the block's manager never allows, so they pass
+# every bench run; the arbiter pair below catches all four.
+ECO1_REGISTERED_FAULTS := no_four_next four_now no_pop no_push
+ECO1_BENCH_FAULTS := no_pop no_push
+
+$(foreach fault,$(ECO1_BENCH_FAULTS),$(PORTS_DIR)/fault_$(fault)/obj/Vtb_alwar_ssq): $(PORTS_DIR)/fault_%/obj/Vtb_alwar_ssq: \
+  tests/cases/eco1_registered_%.patch eco/eco1_registered.patch $(wildcard rtl/*.v) $(LANES_BENCH) $(wildcard tb/*.svh) \
+  $(PORTS_DIR)/tb_alwar_ssq.sv $(LANES_DIR)/lanes16/cells.v
+	rm -rf $(PORTS_DIR)/fault_$*
+	mkdir -p $(PORTS_DIR)/fault_$*
+	cp -r rtl $(PORTS_DIR)/fault_$*/rtl
+	patch -s -d $(PORTS_DIR)/fault_$* -p1 < eco/eco1_registered.patch
+	patch -s -d $(PORTS_DIR)/fault_$* -p1 < tests/cases/eco1_registered_$*.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_alwar_ssq \
+	  -Mdir $(@D) +define+FUNCTIONAL +define+SSQ_PROBES +define+SSQ_ECO1 +define+SSQ_ECO1_REGISTERED +incdir+tb \
+	  $(LANES_MODELS) $(LANES_DIR)/lanes16/cells.v $(PORTS_DIR)/fault_$*/rtl/*.v $(LANES_BENCH) \
+	  $(PORTS_DIR)/tb_alwar_ssq.sv > $(PORTS_DIR)/fault_$*/build.log 2>&1
+
+.PHONY: eco1-registered-faults
+eco1-registered-faults: $(foreach fault,$(ECO1_BENCH_FAULTS),$(PORTS_DIR)/fault_$(fault)/obj/Vtb_alwar_ssq)
+	@missed=0; for fault in $(ECO1_BENCH_FAULTS); do \
+	  caught=""; for run in $(LANES_RUNS); do \
+	    args=$$(echo "+test=$$run" | sed 's/+seed/ +seed/'); \
+	    log=$(PORTS_DIR)/fault_$$fault/$$(echo $$run | tr '+=' '__').log; \
+	    $(PORTS_DIR)/fault_$$fault/obj/Vtb_alwar_ssq $$args +period_ns=6.666 > $$log 2>&1; \
+	    if grep -q 'BENCH FAIL eco1 registered: takes' $$log; then caught=$$run; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "eco1 registered fault $$fault: caught in run $$caught"; \
+	    grep -m 1 'BENCH FAIL eco1 registered' $(PORTS_DIR)/fault_$$fault/$$(echo $$caught | tr '+=' '__').log; \
+	  else echo "eco1 registered fault $$fault: MISSED in every run"; missed=1; fi; \
+	done; \
+	if [ $$missed = 0 ]; then echo "ECO1 REGISTERED FAULTS CAUGHT"; else echo "ECO1 REGISTERED FAULTS MISSED"; exit 1; fi
+
+# ARBITER PAIR
+# The registered offer against ECO one at the arbiter alone (tb/tb_arb_pair.sv), both in one
+# run with the same inputs and room drawn at random. There four writes can wait two cycles
+# running, which the block's own manager never allows (four waiting entries leave it write
+# room), so only this run can see the next four-waiting term. Its bad cases are the four wrong
+# forms of the offer in tests/cases, each of which must give a mismatch.
+ARB_PAIR_DIR   ?= build/eco1_arb_pair
+ARB_PAIR_SEEDS := 1 2 3
+ARB_PAIR_BUILDS := good $(addprefix fault_,$(ECO1_REGISTERED_FAULTS))
+
+$(foreach build,$(ARB_PAIR_BUILDS),$(ARB_PAIR_DIR)/$(build)/obj/Vtb_arb_pair): $(ARB_PAIR_DIR)/%/obj/Vtb_arb_pair: \
+  tb/tb_arb_pair.sv eco/eco1.patch eco/eco1_registered.patch $(wildcard tests/cases/eco1_registered_*.patch) \
+  rtl/ssq_mem_arb.v rtl/ssq_hook_buf.v $(LANES_DIR)/lanes16/cells.v
+	rm -rf $(ARB_PAIR_DIR)/$*
+	mkdir -p $(ARB_PAIR_DIR)/$*/first $(ARB_PAIR_DIR)/$*/second
+	cp -r rtl $(ARB_PAIR_DIR)/$*/first/rtl
+	patch -s -d $(ARB_PAIR_DIR)/$*/first -p1 < eco/eco1.patch
+	sed -i 's/^module ssq_mem_arb (/module ssq_mem_arb_eco1 (/' $(ARB_PAIR_DIR)/$*/first/rtl/ssq_mem_arb.v
+	grep -q '^module ssq_mem_arb_eco1 (' $(ARB_PAIR_DIR)/$*/first/rtl/ssq_mem_arb.v
+	cp -r rtl $(ARB_PAIR_DIR)/$*/second/rtl
+	patch -s -d $(ARB_PAIR_DIR)/$*/second -p1 < eco/eco1_registered.patch
+	if [ $* != good ]; then patch -s -d $(ARB_PAIR_DIR)/$*/second -p1 < tests/cases/eco1_registered_$(*:fault_%=%).patch; fi
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_arb_pair -Mdir $(@D) \
+	  +define+FUNCTIONAL tb/tb_arb_pair.sv $(ARB_PAIR_DIR)/$*/first/rtl/ssq_mem_arb.v \
+	  $(ARB_PAIR_DIR)/$*/second/rtl/ssq_mem_arb.v rtl/ssq_hook_buf.v $(LANES_DIR)/lanes16/cells.v \
+	  > $(ARB_PAIR_DIR)/$*/build.log 2>&1
+
+.PHONY: eco1-arb-pair eco1-arb-pair-faults
+eco1-arb-pair: $(ARB_PAIR_DIR)/good/obj/Vtb_arb_pair
+	@failed=0; for seed in $(ARB_PAIR_SEEDS); do \
+	  log=$(ARB_PAIR_DIR)/good/seed_$$seed.log; $< +seed=$$seed > $$log 2>&1; \
+	  grep '^arb pair' $$log; \
+	  if ! grep -qx 'ARB PAIR CHECK PASSED' $$log; then echo "seed $$seed: FAIL"; grep -m 3 'MISMATCH\|Error' $$log; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "ECO1 ARB PAIR CHECK PASSED"; else echo "ECO1 ARB PAIR CHECK FAILED"; exit 1; fi
+
+eco1-arb-pair-faults: $(foreach fault,$(ECO1_REGISTERED_FAULTS),$(ARB_PAIR_DIR)/fault_$(fault)/obj/Vtb_arb_pair)
+	@missed=0; for fault in $(ECO1_REGISTERED_FAULTS); do \
+	  log=$(ARB_PAIR_DIR)/fault_$$fault/seed_1.log; $(ARB_PAIR_DIR)/fault_$$fault/obj/Vtb_arb_pair +seed=1 > $$log 2>&1; \
+	  if grep -q '^ARB PAIR MISMATCH' $$log && grep -qx 'ARB PAIR CHECK FAILED' $$log; then \
+	    echo "arb pair fault $$fault: caught, $$(grep -m 1 '^ARB PAIR MISMATCH' $$log)"; \
+	  else echo "arb pair fault $$fault: MISSED"; missed=1; fi; \
+	done; \
+	if [ $$missed = 0 ]; then echo "ECO1 ARB PAIR FAULTS CAUGHT"; else echo "ECO1 ARB PAIR FAULTS MISSED"; exit 1; fi
