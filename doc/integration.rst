@@ -249,16 +249,19 @@ pins and supply are as above. ECO one can be laid into it as the revision
 ``alwar_ssq_x16_150-eco1`` (``make x16-150-eco1``, ``make x16-150-eco1-handoff``), which
 keeps every cell where it is and changes only metal and via layers:
 
-- Masks that differ from the grade's: Metal1 to Metal5 and Via1 to Via4 (r53). The base
+- Masks that differ from the grade's: Metal1 to Metal5 and Via1 to Via4 (r57). The base
   layers (Activ, GatPoly, Cont, the implants and wells), the pins, TopVia1, TopMetal1,
-  TopVia2 and TopMetal2 are the same shape for shape (``make report-layer-diff``).
+  TopVia2 and TopMetal2 are the same shape for shape (``make report-layer-diff``). Metal5 and
+  Via4 change because 68 of the base nets that gain loads carry Metal5 wires; a route held to
+  Metal1 to Metal4 still removed 306 Metal5 shapes (r57f).
+- Its function is ECO one with the arbiter's offer registered, which issues the same AXI4
+  requests in the same cycles as ECO one (r58), so firmware and the system see ECO one.
 - Its cell, netlist top, GDS top cell, LEF macro and libraries keep the name
   ``alwar_ssq_x16_150``, as ECO one does in the block, so the chip tells the two apart by the
   hand-off folder and by the ECO's behaviour, not by a register: the ID register reads
   ``0x5351_0110`` in both. A chip that holds the revision must use the revision's views.
-- The revision does not meet 150 MHz: its sign-off reads setup at -1.214 ns on the path from the
-  write entries' used flags through the new logic into the issue decision (r53, Open items).
-  It is not released, and no chip should take it at 6.666 ns.
+- It meets 150 MHz with the grade's margins: setup +0.242 ns (the grade's own worst path),
+  hold +0.006 ns, the revision's own paths +0.885 ns and more (r57).
 
 Outline and layers
 ------------------

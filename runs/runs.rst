@@ -587,3 +587,23 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - not recorded
      - r56_x16_150_signoff.rst
+   * - r57
+     - working copy, then aecaee2, on r52
+     - ECO one with its offer registered on spares, six attempts; sign-off timing PASS, function items PASS
+     - +0.242
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - not recorded
+     - r57_x16_150_eco1_registered.rst
+   * - r58
+     - aecaee2, then 06d9c89
+     - the registered offer against ECO one: outputs, takes and the arbiters alone; bad cases
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - r58_x16_150_eco1_same_ports.rst
