@@ -345,9 +345,14 @@ pictures and run records alone).
      - low
      - wrong as to the margin carried: the spares themselves took port skew to 0.69 ns (r46),
        and the fix (one inferred gate hung higher, r52) brought the grade back inside
-       sign-off's limits, not to 135 ps and 0.45 ns. Four fenced groups kept a shared leaf
-       where 22 had (r45). The 10% margin stays listed
-     - the grade's sign-off clocks check (r52), ``make x16-150-checks``
+       sign-off's limits. Sign-off's report of the grade with spares (r56, and its release
+       run, r61) gives clock slew 119.8 ps, inside 135 ps, and port skew 0.499 ns at the
+       slow corner, not inside 0.45 ns: the AXI4 write-data registers span 1,440 um of the
+       die's width (x from 590 to 2,027 um), and the farthest, ``u_axi.dout_data[84]``, gets
+       its edge at 2.011 ns against a mean of 1.512 ns over the 291 port registers. The
+       revision, whose tree is frozen, reads 0.499 ns too. Four fenced groups kept a shared
+       leaf where 22 had (r45). The port-skew margin stays listed
+     - the grade's sign-off clocks check (r56, r61), ``make x16-150-checks``
    * - X-9
      - The README had grown to about 330 lines, with three pictures, three release sections
        and a long list of open items

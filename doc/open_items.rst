@@ -52,23 +52,28 @@ Derivative
 150 MHz grade
 -------------
 
-- ECO one in the grade's spares (``alwar_ssq_x16_150-eco1``) misses 150 MHz: setup -1.016 ns
-  at the flow's slow corner (r53), on the path from ``u_arb.g_write[2].used`` through five
-  spares into the hook buffer and on to the AXI4 address registers. One mapping was tried;
-  the restructured patch that the period needs (the decision registered, with the same
-  outcomes at the ports) was not written, reviewed or laid in, so the revision is not signed
-  off and signoff/pending lists its misses. Release 1.3 was therefore not made.
-- The revision changes Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to Via3: on four
-  metal layers the router left two to nine faults beside held wires in every attempt (r47,
-  r49), and 258 Metal5 shapes of the grade are gone and 317 new in the revision (r53).
+- ECO one in the grade's spares (``alwar_ssq_x16_150-eco1``) is ECO one with the arbiter's
+  offer registered a cycle ahead (r57), because ECO one's own decision, laid onto fixed spares,
+  missed 150 MHz by 1.214 ns (r53). The two give the same outputs in the same cycles in every
+  bench run and the same takes in every cycle (r58). The registered offer's next
+  four-waiting term never matters in the block, where four writes never wait two cycles
+  running, so only the arbiters alone (``make eco1-arb-pair``) can see it; it stays, so that
+  the arbiter alone equals ECO one's. The form rests on the manager taking no read two
+  cycles running, which the revision's probes check; a later manager must keep it.
+- The revision changes Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to Via3: 68 of
+  the base nets that gain loads carry Metal5 wires in the grade, and a rerouted net loses all
+  its wires, so a route held to Metal1 to Metal4 closed but still removed 306 Metal5 shapes
+  (r57f). Keeping those wires would need a router that adds to a net's wiring.
 - A tie net of the arbiter's group came out of the router as a Metal1 ring three times over
   (r49). The revision's check counts such rings on tie-cell nets and lists them rather than
   failing; r53 has none.
 - The spares moved the grade's clock checks: port skew went to 0.69 ns with them (r46) and
   back inside the limit only with one inferred gate hung higher by name (``raised_gates``,
-  r52). The margins of 135 ps clock slew and 0.45 ns port skew were not reached or measured,
-  since sign-off prints these figures only when they fail. Four groups of registers that
-  share a leaf with another fence's kept it (19 in release 1.2).
+  r52). Sign-off's report gives clock slew 119.8 ps, 20% inside its limit, and port skew
+  0.499 ns of 0.5 at the slow corner, not 10% inside: the AXI4 write-data registers span
+  1,440 um of the die's width and the farthest, ``u_axi.dout_data[84]``, is clocked 0.5 ns
+  after the mean (r56, r61). Four groups of registers that share a leaf with another
+  fence's kept it (19 in release 1.2).
 - The grade with spares signs off with +0.005 ns of hold slack at the fast corner, against
   +0.096 ns in release 1.2 (r56).
 - The clean ``make signoff`` of all six designs was not run for this work. The grade with

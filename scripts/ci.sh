@@ -69,6 +69,7 @@ x16_150_early_checks() {
 
 step function function_checks
 step bench_probes make lanes13
+step eco1_arb_pair make eco1-arb-pair eco1-arb-pair-faults
 step place make place
 step equiv make equiv
 step early early_checks
