@@ -607,3 +607,13 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - —
      - —
      - r58_x16_150_eco1_same_ports.rst
+   * - r62
+     - 182a02d with tests/cases/settings_x16_150_reset_wide.tcl (trial)
+     - the grade with the reset tree's top nets at four times the minimum spacing, to the final layout (flow's timing); reset nets' coupling 0.763 to 0.422 pF, not adopted
+     - +0.222 (flow)
+     - 0
+     - +0.111 (flow)
+     - 0
+     - 0
+     - not recorded
+     - r62_x16_150_reset_wide_trial.rst
