@@ -334,10 +334,14 @@ pictures and run records alone).
        grade with spares (r55). The cause: 41 to 48%
        of the reset nets' coupling is to wires crossing above and below, which spacing does
        not move, and on 67 to 85% of their length the track past the kept gap is taken, against
-       44% for the trunks. Shielding or a wider rule for the reset nets was not tried, and
-       stays listed
+       44% for the trunks. A wider rule for the 14 reset nets alone, at four times the minimum
+       spacing, took their coupling from 0.763 to 0.422 pF (share 36% to 22%) in a trial
+       layout, leaving about the crossing part (r62). It changes every signal layer of the
+       base, so it is not in the signed-off grade of release 1.3 and stays listed as the next
+       base's setting; shielding was not tried
      - ``make check-ndr-spacing`` and its bad case (``check-ndr-spacing-fault``, a wire at
-       minimum spacing along ``reset_tree_4_0_net`` for 478 um) in the grade's checks (r55)
+       minimum spacing along ``reset_tree_4_0_net`` for 478 um) in the grade's checks (r55);
+       ``make report-coupling`` on the grade and the trial (r62)
    * - X-8
      - The grade's clock checks passed at the edge (clock slew 142.8 of 150 ps, port skew
        0.484 of 0.5 ns), and 19 groups of registers in a second fence kept a shared leaf, while

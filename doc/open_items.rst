@@ -83,7 +83,10 @@ Derivative
 - The rule at double spacing is kept on every net (0.0 um of close run, r55), but it did
   not lower the reset tree's top nets' coupling share (29% to 43%): 41% to 48% of it is to
   wires crossing above and below, and on 67% to 85% of their length the track past the kept
-  gap is taken. Shielding or a wider rule for the reset nets was not tried. Repair's
+  gap is taken. A trial with those 14 nets at four times the minimum spacing took their
+  coupling from 0.763 to 0.422 pF (share 36% to 22%), the crossing part staying (r62); it is
+  not in the signed-off base, whose every signal layer it would change. Shielding was not
+  tried. Repair's
   RSZ-9971 still prints at the stitching stage (0.71 of the supply on
   ``reset_tree_3_3_net``, before the tree and the rule).
 - The grade's banks are clocked up to 0.55 ns ahead of their read registers, taken from
