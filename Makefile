@@ -301,12 +301,16 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-# The sign-off runs go three at a time, each with its own log, while the own checks run. Four at
-# once with the checks took all 48 GB of the machine, and one run's process was killed.
-SIGNOFF_RUNS := alwar_ssq-base:signoff/alwar_ssq.toml alwar_ssq-eco1:signoff/alwar_ssq_eco1.toml \
-  alwar_ssq-eco2:signoff/alwar_ssq_eco2.toml alwar_ssq_x16:signoff/alwar_ssq_x16.toml \
-  alwar_ssq_x16_150:signoff/alwar_ssq_x16_150.toml alwar_ssq_x16_150-eco1:signoff/alwar_ssq_x16_150_eco1.toml
-SIGNOFF_JOBS ?= 3
+# The sign-off runs go two at a time, each with its own log, while the own checks run. Four at
+# once with the checks took all 48 GB of the machine (r25), and so did three once the grade and
+# its revision ran beside the derivative, when the kernel killed the revision's run (r60). A
+# grade-sized run alone reached about 20 GB (r60), so the grade and its revision are not started
+# together: the grade goes beside the derivative, and the revision takes the derivative's place
+# when that ends, then the block's three runs.
+SIGNOFF_RUNS := alwar_ssq_x16_150:signoff/alwar_ssq_x16_150.toml alwar_ssq_x16:signoff/alwar_ssq_x16.toml \
+  alwar_ssq_x16_150-eco1:signoff/alwar_ssq_x16_150_eco1.toml alwar_ssq-base:signoff/alwar_ssq.toml \
+  alwar_ssq-eco1:signoff/alwar_ssq_eco1.toml alwar_ssq-eco2:signoff/alwar_ssq_eco2.toml
+SIGNOFF_JOBS ?= 2
 
 signoff: handoff route-picture eco1 eco2 eco1-handoff eco2-handoff x16 x16-handoff x16-150 x16-150-handoff \
   x16-150-eco1 x16-150-eco1-handoff

@@ -1,8 +1,8 @@
 Open items
 ==========
 
-The base revision, ECO one, the derivative and its 150 MHz grade pass sign-off, and ECO
-two does not. This note lists what stays open in each design, what the checks leave out,
+The base revision, ECO one, the derivative, its 150 MHz grade and the grade's metal-only ECO
+one revision pass sign-off, and ECO two does not. This note lists what stays open in each design, what the checks leave out,
 and the limits we know of. Runs are named as in the run table.
 
 Block and ECO revisions
@@ -76,10 +76,16 @@ Derivative
   fence's kept it (19 in release 1.2).
 - The grade with spares signs off with +0.005 ns of hold slack at the fast corner, against
   +0.096 ns in release 1.2 (r56).
-- The clean ``make signoff`` of all six designs was not run for this work. The grade with
-  spares passed every sign-off item from its own build (r52), the revision was judged by
-  sign-off from its own build (r53), and the released block and derivative were rebuilt with
-  the new flow and their final DEFs compared with their releases' (all four byte for byte).
+- The clean ``make signoff`` of all six designs (r60, commit 182a02d) ran three sign-off runs at
+  a time, and the kernel killed the revision's run for memory 21 minutes in, with every item
+  up to ``rtl`` passed. It was run again alone in the same checkout and passed. ``make
+  signoff`` now runs two at a time, the grade and its revision apart, and has not yet been run
+  from a clean checkout with that schedule.
+- Sign-off's ``frozen`` check of the revision reports ``cells_removed`` 5 while its items pass.
+  Every instance of the grade is still placed in the revision's DEF (305,146 components, the
+  same names and cells) and in its netlist (49,851 cells). Five tie cells whose every spare load
+  the ECO took, and the base inverter that drove the hook, are left driving nothing; the
+  report does not say which five it counts (r60).
 - The rule at double spacing is kept on every net (0.0 um of close run, r55), but it did
   not lower the reset tree's top nets' coupling share (29% to 43%): 41% to 48% of it is to
   wires crossing above and below, and on 67% to 85% of their length the track past the kept
@@ -125,7 +131,9 @@ Common to all designs
   resistance, by 17% (run r15).
 - The congestion map is drawn from the global-route guides, not the router's own map.
 - Four sign-off runs beside the own checks ran the machine out of memory in r25, and ECO
-  two's run was repeated alone. ``make signoff`` now runs three at a time, which ran
+  two's run was repeated alone. ``make signoff`` then ran three at a time, which ran
   through with the same verdicts and figures in r27 (clean checkout of b858234) and, with
-  the grade as a fifth run, in r42 (clean checkout of 2f4b398). r43 ran beside r42, so
-  four runs overlapped for a while there, and available memory fell to 7 GB of 47.
+  the grade as a fifth run, in r42 (clean checkout of 2f4b398). With the revision as a sixth
+  run, three at a time ran out of memory again (r60), and it now runs two at a time. r43 ran
+  beside r42, so four runs overlapped for a while there, and available memory fell to 7 GB
+  of 47.

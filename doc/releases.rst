@@ -111,3 +111,31 @@ top levels at double spacing (findings X-4 and X-5).
 ``make x16-150-handoff`` writes its views to build/alwar_ssq_x16_150/handoff: GDS, LEF
 abstract, netlist, ``func`` and ``shift`` SDC, and a SPEF and a Liberty view for each of
 the slow, typical and fast corners, all named ``alwar_ssq_x16_150``.
+
+Release 1.3
+-----------
+
+Release 1.3 puts 1,414 spare cells into the base layers of the 150 MHz grade
+``alwar_ssq_x16_150`` and adds ECO one laid into those spares in metal only, as the revision
+``alwar_ssq_x16_150-eco1``. The block, its revisions and the derivative are as released in
+1.0 and 1.1, with the same final DEFs (r60). Release 1.2's grade, without spares, stays
+buildable from its tag.
+
+The spares (doc/plan.rst, Spare cells in the grade) sit in a dense group in the arbiter's ECO
+room by the AXI4 pins and in kits over the access and execute sequencers, the register block
+and the lane room, with their inputs tied and their outputs open. The spare flops are clocked
+from the leaves around them and stitched into the scan chains with D tied. The grade with
+them keeps the derivative's die and pins and signs off again under its name (r56, r60).
+
+The revision is ECO one with the arbiter's offer registered a cycle ahead (doc/plan.rst,
+Registered write-first decision), because ECO one's own decision, laid onto fixed spares,
+missed 150 MHz by 1.214 ns (r53). It gives ECO one's outputs in the same cycles (r58). It
+reconnects 189 spares, adds, moves and resizes no instance, and changes Metal1 to Metal5 and
+Via1 to Via4 only; a route held to Metal1 to Metal4 still removed Metal5 shapes (r57f). The
+integration notes say how a chip tells the grade and its revision apart and which masks
+differ.
+
+``make x16-150-handoff`` and ``make x16-150-eco1-handoff`` write the views of each to
+build/alwar_ssq_x16_150/handoff and build/alwar_ssq_x16_150_eco1/handoff: GDS, LEF abstract,
+netlist, ``func`` and ``shift`` SDC, and a SPEF and a Liberty view for each of the slow,
+typical and fast corners, all named ``alwar_ssq_x16_150``.

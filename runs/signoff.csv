@@ -119,3 +119,27 @@ alwar_ssq_x16_150,setup_slack_ns,0.242061
 alwar_ssq_x16_150,synth_cells,36620
 alwar_ssq_x16_150,timed_endpoints,32257
 alwar_ssq_x16_150,wire_length_um,4.74565e+06
+alwar_ssq_x16_150-eco1,bench_cycles,24709
+alwar_ssq_x16_150-eco1,bench_idle_end_ns,39673
+alwar_ssq_x16_150-eco1,bench_idle_start_ns,19673
+alwar_ssq_x16_150-eco1,bench_issue_pct,97.13
+alwar_ssq_x16_150-eco1,bench_lanes,16
+alwar_ssq_x16_150-eco1,bench_pointwise_issue_pct,42.71
+alwar_ssq_x16_150-eco1,bench_recovery_cycles,4
+alwar_ssq_x16_150-eco1,bench_recovery_end_ns,31707
+alwar_ssq_x16_150-eco1,bench_recovery_start_ns,30907
+alwar_ssq_x16_150-eco1,bench_workload_end_ns,184093
+alwar_ssq_x16_150-eco1,bench_workload_start_ns,19274
+alwar_ssq_x16_150-eco1,cell_area_um2,732961
+alwar_ssq_x16_150-eco1,core_area_um2,4.23405e+06
+alwar_ssq_x16_150-eco1,die_area_um2,4.2877e+06
+alwar_ssq_x16_150-eco1,excepted_endpoints,10550
+alwar_ssq_x16_150-eco1,exceptions,12
+alwar_ssq_x16_150-eco1,hold_slack_ns,0.006003
+alwar_ssq_x16_150-eco1,max_delays_ns,6.4
+alwar_ssq_x16_150-eco1,period_ns,6.666
+alwar_ssq_x16_150-eco1,power_mw,77.0019
+alwar_ssq_x16_150-eco1,setup_slack_ns,0.242061
+alwar_ssq_x16_150-eco1,synth_cells,40025
+alwar_ssq_x16_150-eco1,timed_endpoints,32259
+alwar_ssq_x16_150-eco1,wire_length_um,4.76396e+06
