@@ -18,6 +18,25 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+# A room that took spare cells lost its blockage, and its group's cells mark it (the grade).
+foreach label {arbiter lane_gate} {
+  if {[info exists regions] && [dict exists $regions $label]} continue
+  set box ""
+  foreach inst [$block getInsts] {
+    if {![string match spare_${label}_* [$inst getName]]} continue
+    set cell [$inst getBBox]
+    if {$box eq ""} {
+      set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$cell xMin])}] [expr {min($y1, [$cell yMin])}] \
+        [expr {max($x2, [$cell xMax])}] [expr {max($y2, [$cell yMax])}]]
+    }
+  }
+  if {$box eq ""} continue
+  lassign $box x1 y1 x2 y2
+  dict set regions $label [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+}
 proc near {inst box} {
   set bbox [$inst getBBox]
   lassign $box x1 y1 x2 y2
