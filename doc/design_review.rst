@@ -319,10 +319,10 @@ pictures and run records alone).
      - high
      - the kit's main and extra rules run on the grade's final GDS
        (signoff/alwar_ssq_x16_150_full_deck.toml): release 1.2's GDS passed with no marker in
-       5,286 s, and so did the GDS with spares in 6,533 s (r54). The metal-only revision's
-       GDS was not run through the full deck
+       5,286 s, and so did the GDS with spares in 6,533 s (r54), and the metal-only revision's
+       GDS in 3,874 s (r59)
      - ``signoff run signoff/alwar_ssq_x16_150_full_deck.toml --only drc``, with ``-D build=``
-       for another build (r54)
+       for another build (r54, r59)
    * - X-7
      - Nothing showed that the trunk rule's double spacing was kept, since sign-off holds those
        nets to the LEF's spacing, and the reset nets' coupling share did not fall under the

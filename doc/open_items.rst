@@ -101,8 +101,8 @@ Derivative
 - The grade's trial with decap cells placed after routing passed the kit's main DRC
   rules, but its routing check was stopped without a verdict (r36). The grade places them
   before its final route, so that check was not needed for its own layout.
-- The kit's extra DRC rules ran on the grade's GDS, before and with the spares (r54), but not
-  on the revision's, and density was checked on none of them.
+- The kit's extra DRC rules ran on the grade's GDS, before and with the spares (r54), and on
+  the revision's (r59), outside the sign-off runs; density was checked on none of them.
 
 Common to all designs
 ---------------------

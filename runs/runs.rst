@@ -607,6 +607,26 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - —
      - —
      - r58_x16_150_eco1_same_ports.rst
+   * - r59
+     - 182a02d, the clean build of r60
+     - the kit's main and extra DRC rules on the ECO one revision's GDS: PASS, no marker (3,874 s)
+     - —
+     - —
+     - —
+     - —
+     - 0
+     - —
+     - r59_x16_150_eco1_full_deck.rst
+   * - r60
+     - 182a02d, clean checkout, new machine
+     - make signoff, six designs: PASS but ECO two (OPEN, mutants); the revision's run killed for memory and passed alone; one bad case not built
+     - +0.242 (grade and revision)
+     - 0
+     - +0.005 (grade), +0.006 (revision)
+     - 0
+     - 0
+     - 2,074,522 (grade), 2,074,522 (revision)
+     - r60_clean_signoff_six.rst
    * - r62
      - 182a02d with tests/cases/settings_x16_150_reset_wide.tcl (trial)
      - the grade with the reset tree's top nets at four times the minimum spacing, to the final layout (flow's timing); reset nets' coupling 0.763 to 0.422 pF, not adopted
