@@ -135,6 +135,39 @@ Via1 to Via4 only; a route held to Metal1 to Metal4 still removed Metal5 shapes 
 integration notes say how a chip tells the grade and its revision apart and which masks
 differ.
 
+Release 1.3 is commit eec89fb, tagged ``v1.3``, which records the figures of the clean
+``make signoff`` of 182a02d (run r60) in runs/signoff.csv. ``signoff run
+signoff/alwar_ssq_x16_150.toml --release`` and ``signoff run
+signoff/alwar_ssq_x16_150_eco1.toml --release`` on it (run r61) gave ``SIGNOFF PASS
+alwar_ssq_x16_150`` (30 passed) and ``SIGNOFF PASS alwar_ssq_x16_150-eco1`` (31 passed), lock
+and record included. The kit's full DRC deck found no marker on either GDS (r54, r59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - release verdict
+     - setup / hold slack (ns)
+     - cells
+     - idle power
+   * - grade ``alwar_ssq_x16_150``
+     - ``SIGNOFF PASS alwar_ssq_x16_150``
+     - +0.242 / +0.005
+     - 1,414 spare cells in the base
+     - 2.888 mW, 4.4% (of 66.016 mW, r60)
+   * - revision ``alwar_ssq_x16_150-eco1``
+     - ``SIGNOFF PASS alwar_ssq_x16_150-eco1``
+     - +0.242 / +0.006
+     - 189 spares reconnected, none added or moved
+     - 2.888 mW, 4.4% (of 66.072 mW, r60)
+
+In r60 the revision's sign-off run was killed for memory with two others beside it and passed
+alone, and one bad case of the grade's clock check could not be built; its script was mended
+after the tag (commit e2b0d32), and ``make signoff`` now runs two sign-off runs at a time.
+Open or not run at this release: the open items of the grade and its revision (Open items),
+among them the thin hold margin, the port skew at 0.499 ns of 0.5, and the reset nets' wider
+rule, which a trial showed (r62) but the release does not carry.
+
 ``make x16-150-handoff`` and ``make x16-150-eco1-handoff`` write the views of each to
 build/alwar_ssq_x16_150/handoff and build/alwar_ssq_x16_150_eco1/handoff: GDS, LEF abstract,
 netlist, ``func`` and ``shift`` SDC, and a SPEF and a Liberty view for each of the slow,

@@ -627,6 +627,16 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 2,074,522 (grade), 2,074,522 (revision)
      - r60_clean_signoff_six.rst
+   * - r61
+     - eec89fb (tagged v1.3), r60's build
+     - ``signoff run --release`` on the grade and on its ECO one revision: SIGNOFF PASS (30 and 31 passed)
+     - +0.242
+     - 0
+     - +0.005, +0.006
+     - 0
+     - 0
+     - 2,074,522
+     - r61_release_1_3.rst
    * - r62
      - 182a02d with tests/cases/settings_x16_150_reset_wide.tcl (trial)
      - the grade with the reset tree's top nets at four times the minimum spacing, to the final layout (flow's timing); reset nets' coupling 0.763 to 0.422 pF, not adopted
