@@ -233,7 +233,7 @@ x16-checks-faults:
 X16_150 := DESIGN=alwar_ssq_x16_150 DESIGN_JSON=design_x16_150.json VARIANT_SETTINGS=flow/settings_x16_150.tcl \
   RESET_TREE=1 BUILD=build/alwar_ssq_x16_150 CHECKS_DIR=build/checks_x16_150
 X16_150_MAKE = $(MAKE) --no-print-directory $(X16_150)
-.PHONY: x16-150 x16-150-handoff x16-150-eco1 x16-150-eco1-handoff x16-150-eco1-checks x16-150-eco1-checks-faults x16-150-place x16-150-reports x16-150-checks x16-150-checks-faults pin-table \
+.PHONY: x16-150 x16-150-eco1-picture x16-150-handoff x16-150-eco1 x16-150-eco1-handoff x16-150-eco1-checks x16-150-eco1-checks-faults x16-150-place x16-150-reports x16-150-checks x16-150-checks-faults pin-table \
   check-same-pins check-same-pins-fault lanes16-150
 x16-150:
 	$(X16_150_MAKE) gds route-picture
@@ -247,6 +247,8 @@ x16-150-eco1-checks:
 	$(X16_150_MAKE) spare-eco1-checks
 x16-150-eco1-checks-faults:
 	$(X16_150_MAKE) spare-eco1-checks-faults
+x16-150-eco1-picture:
+	$(X16_150_MAKE) eco-diff-picture
 x16-150-place:
 	$(X16_150_MAKE) build/alwar_ssq_x16_150/reset_tree.odb
 x16-150-reports:

@@ -261,7 +261,19 @@ keeps every cell where it is and changes only metal and via layers:
   hand-off folder and by the ECO's behaviour, not by a register: the ID register reads
   ``0x5351_0110`` in both. A chip that holds the revision must use the revision's views.
 - It meets 150 MHz with the grade's margins: setup +0.242 ns (the grade's own worst path),
-  hold +0.006 ns, the revision's own paths +0.885 ns and more (r57).
+  hold +0.006 ns, the revision's own paths +0.885 ns and more (r57), and passes the release
+  bars (r61).
+
+.. figure:: ../runs/x16_150_eco1_changes.png
+   :width: 70%
+
+   What the revision changes against the grade, over the grade's die: the wires and the
+   router's vias that it adds (red) and removes (blue), almost all in and around the arbiter's
+   ECO room by the AXI4 pins at the south edge and out to the access sequencer's kit that it
+   uses, with three metal shapes changed at each of three points elsewhere. Metal1
+   1,534 shapes added and 1,234 removed, Metal2 5,073 and 2,782, Metal3 3,937 and 2,271,
+   Metal4 1,184 and 633, Metal5 399 and 294, Via1 1,001 and 551, Via2 1,550 and 961, Via3 517
+   and 247, Via4 214 and 159 (``make x16-150-eco1-picture`` on the build of r60).
 
 Outline and layers
 ------------------

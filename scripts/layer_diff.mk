@@ -40,3 +40,13 @@ report-layer-diff-fault:
 	  grep -q '^FAIL Cont.drawing 6/0 differs' $$log && ! grep -q '^FAIL Metal' $$log; then \
 	  echo "LAYER_DIFF fault: the bad case fails as it should"; else \
 	  echo "LAYER_DIFF fault: the bad case did not fail for its reason, see $$log"; exit 1; fi
+
+# A picture of what the revision changes: the top cell's wires and the router's vias that it adds
+# (red) and removes (blue) on the allowed layers, over the die's outline, with counts by layer.
+LAYER_DIFF_PICTURE ?= $(LAYER_DIFF_DIR)/eco_diff.png
+.PHONY: eco-diff-picture
+eco-diff-picture:
+	@mkdir -p $(LAYER_DIFF_DIR)
+	$(PYTHON_EXE) scripts/eco_diff_picture.py --base $(LAYER_DIFF_BASE) --revision $(LAYER_DIFF_REVISION) \
+	  --top $(LAYER_DIFF_TOP) --layers $(LAYER_DIFF_LAYERS) --names $(LAYER_DIFF_ALLOW) \
+	  --picture $(LAYER_DIFF_PICTURE) | tee $(LAYER_DIFF_DIR)/eco_diff.txt
