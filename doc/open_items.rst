@@ -79,8 +79,9 @@ Derivative
 - The clean ``make signoff`` of all six designs (r60, commit 182a02d) ran three sign-off runs at
   a time, and the kernel killed the revision's run for memory 21 minutes in, with every item
   up to ``rtl`` passed. It was run again alone in the same checkout and passed. ``make
-  signoff`` now runs two at a time, the grade and its revision apart, and has not yet been run
-  from a clean checkout with that schedule.
+  signoff`` now runs two at a time, the grade and its revision apart, and a clean checkout of
+  e2b0d32 ran it so (r63): five PASS and ECO two OPEN, every own check and bad case as it
+  should, at most 31.5 GB in use.
 - Sign-off's ``frozen`` check of the revision reports ``cells_removed`` 5 while its items pass.
   Every instance of the grade is still placed in the revision's DEF (305,146 components, the
   same names and cells) and in its netlist (49,851 cells). Five tie cells whose every spare load
@@ -134,6 +135,6 @@ Common to all designs
   two's run was repeated alone. ``make signoff`` then ran three at a time, which ran
   through with the same verdicts and figures in r27 (clean checkout of b858234) and, with
   the grade as a fifth run, in r42 (clean checkout of 2f4b398). With the revision as a sixth
-  run, three at a time ran out of memory again (r60), and it now runs two at a time. r43 ran
-  beside r42, so four runs overlapped for a while there, and available memory fell to 7 GB
-  of 47.
+  run, three at a time ran out of memory again (r60), and it now runs two at a time (r63).
+  r43 ran beside r42, so four runs overlapped for a while there, and available memory fell
+  to 7 GB of 47.

@@ -62,7 +62,8 @@ then. The
 repeated run, beside the full DRC deck (r59) and the own checks, peaked at 19.6 GB for its
 process tree, for about seven minutes in its DRC and LVS steps. ``make signoff`` now runs two
 at a time, the grade beside the derivative and the revision after the derivative (commit
-eec89fb); that schedule has not been run from a clean checkout.
+eec89fb); r63 ran that schedule from a clean checkout, with every verdict as here and a
+memory peak of 31.5 GB.
 
 Own checks
 ----------

@@ -647,3 +647,13 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - not recorded
      - r62_x16_150_reset_wide_trial.rst
+   * - r63
+     - e2b0d32, clean checkout
+     - make signoff, six designs, two sign-off runs at a time: five PASS, ECO two OPEN (mutants); all own checks and bad cases as they should; memory peak 31.5 GB
+     - +0.242 (grade and revision)
+     - 0
+     - +0.005 (grade), +0.006 (revision)
+     - 0
+     - 0
+     - 2,074,522 (grade), 2,074,522 (revision)
+     - r63_clean_signoff_two_at_a_time.rst
