@@ -421,7 +421,8 @@ Clocks
      - 0.05 ns
 
 The two clocks are asynchronous. The block needs no phase or frequency relation between
-them, and every path from one to the other lies inside the block. The uncertainties
+them beyond the reset widths in Resets, which count cycles of both, and every path from one
+to the other lies inside the block. The uncertainties
 above are those the block was signed off with, so they must cover the jitter of the
 clocks that the chip delivers. The constraints take a 50% duty cycle. ``clk`` enters at
 the middle of the south edge, where the tree's root buffer and the three root clock gates
@@ -469,13 +470,14 @@ gives what the block does then). The chip must keep these rules:
    * - ``rst_n``
      - asynchronous
      - asynchronous, synchronized to ``clk`` inside
-     - reset the interconnect's port to this block with it, by driving that port's reset
-       from ``rst_n`` or asserting both together
+     - hold it low for at least three ``hclk`` cycles, and reset the interconnect's port to
+       this block with it, by driving that port's reset from ``rst_n`` or asserting both
+       together
    * - ``hresetn``
      - asynchronous
      - on a rising ``hclk`` edge, from an ``hclk`` register, at most 8.0 ns and at least
        0.0 ns after the edge
-     - hold it low for at least two ``hclk`` cycles
+     - hold it low for at least two ``hclk`` cycles and at least three ``clk`` cycles
 
 The interconnect rule exists because the AXI manager forgets its outstanding bursts in
 reset, so old read beats, or the rest of a half-sent write burst, would otherwise be taken

@@ -138,7 +138,8 @@ bursts issued since the last steer, and eight in all, are outstanding, because t
 bursts abandoned by a steer keep their place until their beats arrive. At most four write
 bursts are outstanding. The manager issues at most one read burst every two cycles and one
 write burst every three cycles, whose two beats may follow each other, which is several
-times what a 5x5 filter needs. Every ``m_axi_*`` output comes from a
+times what a 5x5 filter needs. These rates are counted from the cycle in which ``arvalid``
+(``awvalid``) rises for one burst to the cycle in which it rises for the next. Every ``m_axi_*`` output comes from a
 register, and every valid and ready output is low while the core is in reset.
 
 AHB-Lite subordinate (``hclk``)
@@ -372,7 +373,8 @@ stored as the number of iterations minus one.
    * - 0x0020
      - HSTATUS
      - RO
-     - bit 0 CORE_READY, bit 1 IRQ; answered in the ``hclk`` domain, also while the core is in reset
+     - bit 0 CORE_READY, bit 1 IRQ, the level of ``irq`` in the address phase; answered in the
+       ``hclk`` domain, also while the core is in reset
    * - 0x0100 + 0x40 n
      - access descriptor n
      - RW
@@ -392,8 +394,11 @@ W1C clear meet in one cycle, the set wins. CYCLES counts the cycles with BUSY se
 counts from 0 in the cycle a steer is posted, restarts with each steer, stops at the
 re-issued read or the end of the stream, and reads the running count in between. The
 counters are 32 bits and wrap. When the stream ends, BUSY falls and DONE is set in the
-same cycle. ``irq`` is high while (DONE and IRQ_DONE_EN) or (AXI_ERR and IRQ_ERR_EN) holds
-in the core, two or three ``hclk`` cycles late.
+same cycle. When the last write response ends the stream, this is the second ``clk`` edge
+after the edge that takes that response. ``irq`` is high while (DONE and IRQ_DONE_EN) or
+(AXI_ERR and IRQ_ERR_EN) holds in the core. ``irq`` is that condition registered on ``clk``
+and passed through two ``hclk`` synchronizer flops, so it changes at the second or third
+``hclk`` edge after the ``clk`` edge that follows the change.
 
 Access descriptor
 ~~~~~~~~~~~~~~~~~
@@ -425,6 +430,8 @@ Access descriptor
    * - 0x30
      - ACC_CTRL
      - bits 1:0 NEXT, bit 4 LAST
+
+Fetch and drain addresses wrap at 2^32.
 
 Execute descriptor
 ~~~~~~~~~~~~~~~~~~
@@ -485,7 +492,7 @@ slot (slot 0 first, then alternating, and slot 0 again after every steer), issue
 slot to the execute side once the last beat is written. A tile is one pass of levels 0 and
 1 of the fetch loop: (COUNT0 + 1) x (COUNT1 + 1) bursts of 64 bytes, at most 64. Burst j of
 a tile fills row words 2j and 2j+1 of the slot, so the tile's bytes land in the slot in the
-order they were read. Levels 2 and 3 step from tile to tile. When every level has run, the
+order they were read. Rows that a tile does not fill hold no defined data. Levels 2 and 3 step from tile to tile. When every level has run, the
 access side goes on to descriptor NEXT, unless LAST is set, in which case it fetches no
 more until a steer restarts it.
 
@@ -496,7 +503,9 @@ returns the slot to the execute side once its data has been read out of the resu
 which may be before its last beats are sent. A result tile is at most 64 bursts. The drain
 loop goes on to descriptor NEXT in the same way as the fetch loop, on its own. A result
 tile that arrives after the drain loop has finished a LAST descriptor, in the same epoch,
-is returned unwritten; descriptors that agree never cause this.
+is returned unwritten; descriptors that agree never cause this. The fetch loop must not
+fetch more than two tiles beyond those that the execute side takes after START or the last
+steer; otherwise the stream never ends.
 
 Execute
 ~~~~~~~
@@ -511,7 +520,7 @@ tile has been written back, and the next tile starts two cycles later. Result sl
 used in turn, slot 0 first. SHIFT and BROADCAST are taken at the start of each tile.
 
 Each bundle has an operand pointer P (IN_BASE plus the steps, modulo 2,048), a
-coefficient vector C and a result word R. All three start from their bases at the start
+coefficient vector C (C wraps at 256) and a result word R. All three start from their bases at the start
 of every tile. A window read past pixel 2,047 wraps to pixel 0 of the same slot. Levels 0 and 1 are the accumulation levels:
 the bundle where both are at 0 loads the accumulator, and the bundle where both are at
 their last value closes the group and writes it back.
@@ -600,8 +609,9 @@ Where requests meet
    * - both ports of an input or result bank
      - never on one slot in one cycle, because slots pass between the sides only by tokens
    * - AHB coefficient access and execute reads
-     - the access takes one issue cycle of its own, so it waits a few cycles at most; a write
-       to the set in use lands between two bundles, in an order that is not defined
+     - the access takes the next issue cycle whatever the execute side is doing, so its timing
+       is as in Response timing; a write to the set in use lands between two bundles, in an
+       order that is not defined
    * - AHB write to CTRL, START or a descriptor while BUSY
      - ERROR, no effect
    * - AHB reads of any register while BUSY
@@ -629,7 +639,8 @@ Where requests meet
 Resets
 ------
 
-Each domain has its own reset, and ``hresetn`` must be held low for at least two
+Each domain has its own reset. ``hresetn`` must be held low for at least two ``hclk``
+cycles and at least three ``clk`` cycles, and ``rst_n`` must be held low for at least three
 ``hclk`` cycles.
 
 - Core in reset, fabric running: core transfers get ERROR until HSTATUS.CORE_READY is 1.
@@ -646,7 +657,9 @@ Each domain has its own reset, and ``hresetn`` must be held low for at least two
   port's reset from ``rst_n`` or asserts both together.
 - Fabric in reset, core running: ``s_ahb_hreadyout`` is high, ``s_ahb_hresp`` low and
   ``irq`` low. A transfer that has reached the core completes there, with the address,
-  direction and data the fabric sent, and its response is dropped. The fabric's copies of
+  direction and data the fabric sent, and its response is dropped. It has reached the core
+  when ``hresetn`` falls after the first ``clk`` edge after D, and it is not made when
+  ``hresetn`` falls before that edge. The fabric's copies of
   those fields have no reset, and the core copies them in the first cycle it sees the
   synchronized request, so a reset that falls near that edge changes nothing. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.

@@ -357,9 +357,12 @@ falls. A transfer that has reached the core when the fabric enters reset complet
 core, and its acknowledge is dropped. The fabric's held address, direction and write data
 have no reset for that reason: cleared by the fabric's reset while the core copies them,
 they would hand the core a mix of old and cleared bits. ``hresetn`` is held low for at
-least two ``hclk`` cycles, longer than the core's two-cycle view of the request and of the
-fabric's reset state, so the fabric cannot load a new transfer into them before the core
-has either copied the old one or seen the reset.
+least two ``hclk`` cycles and at least three ``clk`` cycles, longer than the core's view of
+the request and of the fabric's reset state (two ``clk`` cycles, or three with a late first
+synchronizer stage), so the fabric cannot load a new transfer into them before the core has
+either copied the old one or seen the reset. ``rst_n`` is held low for at least three
+``hclk`` cycles, so that a request that the fabric raises on its last view of the core's
+ready level rises before the core is released, and the released core waits for it to fall.
 
 A core reset must reset the interconnect's port to this block as well (see the interface
 note). The AXI manager forgets its outstanding bursts in reset, and old read beats or a
