@@ -207,8 +207,9 @@ An ERROR response is given, and a write has no effect, for:
 - any core register or coefficient while the core is in reset, or before its release
   has crossed to ``hclk`` (HSTATUS.CORE_READY is 0);
 - a write to CTRL, START or a descriptor while STATUS.BUSY is 1;
-- a transfer that was waiting on the core when the core entered reset, unless the core
-  had already made the access (see Resets).
+- a transfer that was waiting on the core when the core entered reset, if the fabric sees
+  CORE_READY fall before the core's acknowledge (see Resets), unless the core had already
+  made the access.
 
 A write to a read-only register (ID, STATUS bit 0, the counters, HSTATUS) gets OKAY and
 has no effect. STATUS W1C writes are allowed while BUSY.
@@ -312,8 +313,9 @@ edge after ``rst_n`` rises.
      - none more
    * - core transfer waiting when ``rst_n`` falls (A < P + 2)
      -
-     - ERROR at the earlier of its usual S and P + 2
-     - S - A + 1
+     - as above if its usual S < P + 2, because the core answered before the fabric sees the
+       reset; otherwise ERROR, S = P + 2
+     - as above, or P - A + 3
    * - any transfer waiting when ``hresetn`` falls
      -
      - none, the transfer is dropped
@@ -646,8 +648,11 @@ cycles and at least three ``clk`` cycles, and ``rst_n`` must be held low for at 
 - Core in reset, fabric running: core transfers get ERROR until HSTATUS.CORE_READY is 1.
   It becomes 1 a few ``hclk`` cycles after ``rst_n`` rises, once the core has seen the
   fabric's request low. A transfer waiting on the core when ``rst_n`` falls ends with
-  ERROR. If the core had already acknowledged it, the access was made once: a
-  coefficient write can then have landed although the response is ERROR. Every AXI valid and ready is low, ``irq``
+  ERROR, unless the fabric sees the core's acknowledge before it sees CORE_READY fall
+  (S < P + 2 in Response timing). It then gets the core's answer, whose read data and error
+  flag have no reset, so a core reset never changes an answer while the fabric samples it.
+  If the core had acknowledged a transfer that still ends with ERROR, the access was made
+  once: a coefficient write can then have landed although the response is ERROR. Every AXI valid and ready is low, ``irq``
   falls, and all core registers, descriptors and counters return to reset values.
   Coefficients are kept (they are in SRAM).
 - A core reset must also reset the interconnect's port to this block. The block forgets

@@ -319,7 +319,8 @@ All crossings are between the AHB interface and the core.
      - two-flop synchronizer
    * - ``hs_rdata``, ``hs_err``
      - ``clk`` to ``hclk``
-     - held stable while ``hs_ack`` is high, sampled after the synchronized acknowledge
+     - loaded on the edge that raises ``hs_ack`` and held while it is high, with no reset,
+       sampled after the synchronized acknowledge
    * - ``core_ready``, ``irq_level``
      - ``clk`` to ``hclk``
      - two-flop synchronizer, levels
@@ -353,10 +354,14 @@ transfer is also covered by the bench.
 The core ignores a request level until it has seen it low after either reset, so neither
 reset alone can replay or invent a register write. A transfer that waits on the core
 when the core enters reset ends with ERROR, because the synchronized core-ready level
-falls. A transfer that has reached the core when the fabric enters reset completes in the
-core, and its acknowledge is dropped. The fabric's held address, direction and write data
-have no reset for that reason: cleared by the fabric's reset while the core copies them,
-they would hand the core a mix of old and cleared bits. ``hresetn`` is held low for at
+falls, unless the fabric has already seen the core's acknowledge. A transfer that has
+reached the core when the fabric enters reset completes in the core, and its acknowledge is
+dropped. The fabric's held address, direction and write data have no reset for that reason:
+cleared by the fabric's reset while the core copies them, they would hand the core a mix of
+old and cleared bits. The core's read data and error flag have no reset for the same reason
+in the other direction. They are loaded on the edge that raises the acknowledge, and the
+fabric samples them without a synchronizer once it sees the acknowledge, which can be just
+after a core reset falls. ``hresetn`` is held low for at
 least two ``hclk`` cycles and at least three ``clk`` cycles, longer than the core's view of
 the request and of the fabric's reset state (two ``clk`` cycles, or three with a late first
 synchronizer stage), so the fabric cannot load a new transfer into them before the core has

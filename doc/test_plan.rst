@@ -53,7 +53,10 @@ Runs
        interconnect port discarded with the core (DR-21): a read half delivered, a write
        burst half sent, a response owed; a coefficient write while ``rst_n`` is low, and
        a coefficient write and a register read in the last cycle before and the first
-       cycle after CORE_READY rises, at three release phases
+       cycle after CORE_READY rises, at three release phases; ``rst_n`` swept in 0.25 ns
+       steps across the edge that takes a register or coefficient read's answer, each read
+       OKAY with its value or ERROR as Response timing gives (probe: read data and error
+       flag unchanged from the core's acknowledge to the fabric's sample)
    * - ``reset_fabric``
      - the fabric reset alone, transfers in the first cycles after release (DR-4), and
        ``hresetn`` swept in 1 ns steps across the core's copy of a held request (DR-20,
@@ -81,7 +84,7 @@ Other checks
      - every run at 12 and 16 lanes with the probes; at 16 the preload of window half 1
        (DR-19) is built and used
    * - ``make bench-faults``
-     - thirteen bad copies of the RTL, the memory model or an ECO revision
+     - fourteen bad copies of the RTL, the memory model or an ECO revision
        (tests/cases/bench_*.patch), each failing its run with the expected message
    * - ``make xcheck``
      - four-state simulation of the netlist: no control output is unknown after reset

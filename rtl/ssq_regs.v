@@ -11,8 +11,8 @@ module ssq_regs #(
   input  wire         hs_write,
   input  wire [31:0]  hs_wdata,
   output wire         hs_ack,          // register
-  output wire [31:0]  hs_rdata,        // register, stable while hs_ack is high
-  output wire         hs_err,          // register, stable while hs_ack is high
+  output wire [31:0]  hs_rdata,        // register, no reset, stable while hs_ack is high
+  output wire         hs_err,          // register, no reset, stable while hs_ack is high
   output wire         core_ready,      // register, 1 once the request has been seen low after reset
   output wire         irq_level,       // register
   // gate enables (registers)
@@ -257,9 +257,6 @@ module ssq_regs #(
       withdrawn <= 1'b0;
       ready_q <= 1'b0;
       ack_q <= 1'b0;
-      rdata_q <= 32'd0;
-      // A fabric that samples a dying acknowledge during a core reset sees ERROR.
-      err_q <= 1'b1;
     end else begin
       hs_state <= hs_state_next;
       settle <= {settle[0], 1'b1};
@@ -281,15 +278,22 @@ module ssq_regs #(
       if (req_low) begin
         ready_q <= 1'b1;
       end
+    end
+  end
 
-      if (finish) begin
-        if (executing) begin
-          rdata_q <= read_value;
-          err_q <= access_error;
-        end else begin
-          rdata_q <= coef_value;
-          err_q <= 1'b0;
-        end
+  // ANSWER
+  // No reset here: the fabric samples these with no synchronizer once it sees the acknowledge,
+  // which rises on the edge that loads them. Cleared by a core reset that falls near that
+  // sampling edge, they would hand the fabric a mix of old and cleared bits. A transfer that
+  // the core had not answered gets ERROR from the synchronized ready level instead.
+  always @(posedge clk) begin
+    if (finish) begin
+      if (executing) begin
+        rdata_q <= read_value;
+        err_q <= access_error;
+      end else begin
+        rdata_q <= coef_value;
+        err_q <= 1'b0;
       end
     end
   end

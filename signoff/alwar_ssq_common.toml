@@ -147,7 +147,7 @@ reason = "address, direction and write data are held while the request is high, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q", "u_regs.err_q"]
-reason = "read data and the error flag are held while the acknowledge is high, and the fabric side samples them only once the synchronized acknowledge is seen"
+reason = "read data and the error flag are loaded on the edge that raises the acknowledge and held while it is high, and they have no reset, so neither changes while the fabric side samples them once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "reset"

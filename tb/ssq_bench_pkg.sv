@@ -58,6 +58,7 @@ package ssq_bench_pkg;
     bit failed = 0;
     int ahb_writes = 0;            // core writes since the last core reset, for the parity cases
     ssq_ahb_timing timing;         // the port's response timing, checked by the bench top
+    int answers_after_reset = 0;   // core answers taken by the fabric after rst_n fell, counted by the probes
 
     function new(virtual ssq_bench_if bus, ssq_mem_state memory, string test, int seed);
       this.bus = bus;
@@ -1463,32 +1464,43 @@ package ssq_bench_pkg;
       reset_with_transfers("reset with a read and a write half done", 2, 1);
       reset_with_transfers("reset with a read and a response owed", 0, 0);
 
+      // Core reads with rst_n falling in fine steps across the edge that takes their answer
+      answer_sweep();
+
       // rst_n falls at each point of a coefficient write's handshake. A write still waiting then
-      // ends with ERROR, and lands at most once.
+      // ends with ERROR, unless the fabric saw the acknowledge before CORE_READY fell, and lands
+      // at most once.
       reg_write(coef_address(250, 0), 32'h1357_9BDF);
       for (int delay = 0; delay < 250; delay += 9) begin
         bit [31:0] old_word;
         bit [31:0] new_word;
         bit [31:0] value;
         real fall_ns;
+        real edge_ns;
         real end_ns;
         bit waiting;
         old_word = model.read_register(coef_address(250, 0));
         new_word = old_word + 32'h0102_0304;
         fork
-          ahb_single(op(coef_address(250, 0), 1, new_word), r);
+          begin
+            ahb_single(op(coef_address(250, 0), 1, new_word), r);
+            end_ns = $realtime - 1.0;
+          end
           begin
             #(delay + 0.7);
             fall_ns = $realtime;
             waiting = bus.hreadyout === 1'b0;
             bus.rst_n = 0;
+            @(posedge bus.hclk);
+            edge_ns = $realtime;
           end
         join
-        end_ns = $realtime - 1.0;
         model.reset_registers();
         ahb_writes = 0;
-        if (waiting && !r.error)
-          fail($sformatf("write waiting when the core entered reset %0.1f ns after it began ended OKAY", delay + 0.7));
+        // An OKAY transfer ends at the edge after S, and S must come before P + 2.
+        if (waiting && !r.error && end_ns > edge_ns + 40.5)
+          fail($sformatf("write waiting when the core entered reset %0.1f ns after it began ended OKAY with S at P + %0d",
+                         delay + 0.7, int'((end_ns - edge_ns) / 20.0) - 1));
         if (fall_ns > end_ns + 0.5 && r.error)
           fail($sformatf("write that ended before the core reset (%0.1f ns) got ERROR", delay + 0.7));
         core_reset_end($sformatf("core reset %0d ns into a write", delay));
@@ -1529,6 +1541,91 @@ package ssq_bench_pkg;
       core_reset_end("core reset after the release timing");
     endtask
 
+    // CTRL, which the reset clears, and a coefficient, which it keeps, take turns in a sweep of
+    // rst_n in quarter nanosecond steps. It starts three hclk edges before the edge S that takes
+    // the read's answer, so it meets the acknowledge's rise, both edges of its synchronizer and S.
+    task answer_sweep();
+      bit [31:0] coefficient;
+      bit [31:0] control;
+      bit okay;
+      int kept;                          // OKAY although rst_n fell while the read waited
+      int cut;
+      int probed;
+      coefficient = 32'hC3A5_5A3C;
+      reg_write(coef_address(249, 2), coefficient);
+      kept = 0;
+      cut = 0;
+      probed = answers_after_reset;
+      for (int step = 0; step <= 264; step++) begin
+        real offset_ns;
+        offset_ns = -61.9 + 0.25 * step;
+        if (step % 2 == 0) begin
+          control = step % 4 == 0 ? 32'h0000_0321 : 32'h0000_0312;
+          reg_write(REG_CTRL, control);
+          repeat (3) @(posedge bus.hclk);
+          answer_trial(REG_CTRL, control, offset_ns, okay);
+        end else begin
+          repeat (3) @(posedge bus.hclk);
+          answer_trial(coef_address(249, 2), coefficient, offset_ns, okay);
+        end
+        if (!okay) cut++;
+        else if (offset_ns < 0.0) kept++;
+      end
+      $display("bench: answer sweep: %0d reads kept their answer as rst_n fell, %0d cut with ERROR", kept, cut);
+      if (kept == 0 || cut == 0)
+        fail($sformatf("answer sweep: %0d reads kept their answer and %0d were cut, the sweep must give both", kept, cut));
+      require_hits("answers taken by the fabric after rst_n fell", answers_after_reset - probed);
+      reg_expect(coef_address(249, 2), coefficient);
+    endtask
+
+    // One read with the handshake idle (S = A + 5 for a register, A + 6 for a coefficient) and
+    // rst_n falling offset_ns from S. P is the first hclk edge after the fall. The read keeps its
+    // answer if S < P + 2 and gets ERROR at P + 2 otherwise.
+    task answer_trial(input bit [15:0] address, input bit [31:0] expected, input real offset_ns, output bit okay);
+      ahb_result_t r;
+      int answer_edges;
+      int fall_edges;
+      int waits;
+      real address_ns;
+      real fall_ns;
+      real edge_ns;
+      bit usual;
+      string name;
+      string rule;
+      answer_edges = address >= COEF_BASE ? 6 : 5;
+      name = address >= COEF_BASE ? "coefficient" : "CTRL";
+      @(posedge bus.hclk);
+      address_ns = $realtime + 20.0;
+      fall_ns = address_ns + 20.0 * answer_edges + offset_ns;
+      #1.0;
+      fork
+        ahb_single(op(address, 0), r);
+        begin
+          #(fall_ns - $realtime);
+          bus.rst_n = 0;
+          @(posedge bus.hclk);
+          edge_ns = $realtime;
+        end
+      join
+      model.reset_registers();
+      ahb_writes = 0;
+
+      fall_edges = int'((edge_ns - address_ns) / 20.0);
+      usual = answer_edges < fall_edges + 2;
+      waits = usual ? answer_edges : fall_edges + 3;
+      if (usual) rule = $sformatf("OKAY %08h", expected);
+      else rule = "ERROR";
+      if (r.error == usual || r.waits != waits || (usual && r.data != expected))
+        fail($sformatf("answer sweep: %s read with rst_n falling %0.2f ns from S: %s %08h after %0d wait states, the rules give %s after %0d",
+                       name, offset_ns, r.error ? "ERROR" : "OKAY", r.data, r.waits, rule, waits));
+      okay = !r.error;
+
+      repeat (3) @(posedge bus.hclk);
+      #6.1;
+      bus.rst_n = 1;
+      wait_core_ready(12);
+    endtask
+
     // A core reset released offset_ns after an hclk edge. CORE_READY rises at the core's fifth
     // clk edge after the release and is seen two hclk edges after the first hclk edge that
     // follows. HSTATUS reads 0 at that first edge and, with taken set, at the next one, and the
@@ -1542,6 +1639,11 @@ package ssq_bench_pkg;
       bit [31:0] value;
       string what;
       string response;
+      real hclk_ns;
+      real clk_ns;
+      real fourth_ns;
+      real fifth_ns;
+      real first_ns;
       old_word = model.read_register(coef_address(47, 1));
       new_word = old_word ^ 32'h5AA5_0FF0;
       if (read) what = "CTRL read";
@@ -1551,9 +1653,19 @@ package ssq_bench_pkg;
       what = {what, $sformatf(" the first cycle with CORE_READY, rst_n released %0.1f ns after an hclk edge", offset_ns)};
       core_reset_begin();
       repeat (4) @(posedge bus.hclk);
+      hclk_ns = $realtime;
       #(offset_ns);
       bus.rst_n = 1;
-      repeat (5) @(posedge bus.clk);
+      repeat (3) @(posedge bus.clk);
+      clk_ns = $realtime;
+      @(posedge bus.clk);
+      // The transfers start from the fifth clk edge, unless the hclk edge after it follows
+      // within 0.6 ns, too soon for the bus. They then start from the fourth, so that the first
+      // address phase is still that hclk edge.
+      fourth_ns = $realtime;
+      fifth_ns = fourth_ns + (fourth_ns - clk_ns);
+      first_ns = hclk_ns + 20.0 * ($floor((fifth_ns - hclk_ns) / 20.0) + 1.0);
+      if (first_ns - fifth_ns >= 0.6) @(posedge bus.clk);
       ops = {op(REG_HSTATUS, 0)};
       if (taken) ops.push_back(op(REG_HSTATUS, 0));
       ops.push_back(read ? op(REG_CTRL, 0) : op(coef_address(47, 1), 1, new_word));

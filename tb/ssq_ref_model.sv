@@ -523,6 +523,7 @@ package ssq_ref_pkg;
       bit settled;
       bit error_seen;
       int expected;
+      int rule_waits;
       problem = "";
       hclk_edges++;
       if (!hresetn) return problem;
@@ -546,10 +547,14 @@ package ssq_ref_pkg;
             end
           end
         end else if (!ready_seen || ack_seen) begin
+          // An acknowledge seen before the ready level falls keeps its verdict, because the core
+          // holds its read data and error flag through its own reset.
           answer = hclk_edges;
-          if (!ready_seen || core_reset_seen) begin
+          if (!ready_seen) begin
             kind = "cut by core reset";
             verdict = 1;
+          end else if (core_reset_seen) begin
+            kind = {kind, " answered across core reset"};
           end
           raised = 0;
           request.set(0);
@@ -563,12 +568,13 @@ package ssq_ref_pkg;
         active = 0;
         error_seen = hresp === 1'b1;
         expected = int'(answer - taken) + int'(error_seen);
+        rule_waits = int'(answer - taken) + (verdict == 2 ? int'(error_seen) : verdict);
         if (answer < 0 || waits != expected || (verdict != 2 && verdict != int'(error_seen))) begin
           problem = $sformatf("%s %04h taken at hclk edge %0d: %s after %0d wait states, the rules give %s after ",
                               direction_name(write), address, taken, response_name(int'(error_seen)), waits,
                               response_name(verdict));
           if (answer < 0) problem = {problem, $sformatf("more than %0d", waits)};
-          else problem = {problem, $sformatf("%0d", expected)};
+          else problem = {problem, $sformatf("%0d", rule_waits)};
         end else if (kind == "HSTATUS" && !write && hrdata[0] !== status_ready) begin
           problem = $sformatf("HSTATUS read at hclk edge %0d: CORE_READY %b, the rules give %b", taken, hrdata[0],
                               status_ready);

@@ -281,6 +281,32 @@ module tb_alwar_ssq;
       end
     end
   end
+
+  // Core answers. The fabric takes the read data and error flag with no synchronizer at the edge
+  // where it acts on the acknowledge, so both must hold from the acknowledge's rise to that edge,
+  // also when rst_n falls in between. The check reads the design at hclk's rising edge, and the
+  // sweep that drops rst_n near that edge keeps it at least 0.1 ns away from it.
+  bit [31:0] answer_data;
+  bit        answer_error;
+  bit        answer_reset = 0;
+
+  always @(posedge dut.u_regs.hs_ack) begin
+    answer_data = dut.u_regs.hs_rdata;
+    answer_error = dut.u_regs.hs_err;
+    answer_reset = 0;
+  end
+
+  always @(negedge bus.rst_n) answer_reset = 1;
+
+  always @(posedge hclk) begin
+    if (bus.hresetn && dut.u_ahb.answered) begin
+      if (dut.u_regs.hs_rdata !== answer_data || dut.u_regs.hs_err !== answer_error)
+        fail($sformatf("core answer changed between its acknowledge and the fabric's sample%s: data %08h error %b, then %08h %b",
+                       answer_reset ? " with rst_n fallen" : "", answer_data, answer_error, dut.u_regs.hs_rdata,
+                       dut.u_regs.hs_err));
+      if (answer_reset && bench != null) bench.answers_after_reset++;
+    end
+  end
 `endif
 
   // ECO REVISIONS

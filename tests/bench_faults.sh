@@ -19,6 +19,7 @@ eco1_hold_kept|13|eco1|inplace|cycles with no entry in use
 eco2_recovery_stuck|13|eco2|branch|let go in a quiet cycle
 eco2_hold_in_reset|13|eco2|inplace|never seen
 ahb_refusal_late|13||reset_core|AHB response timing
+answer_reset|13||reset_core|core answer changed
 "
 
 failed=0
