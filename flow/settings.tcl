@@ -156,8 +156,13 @@ set route_threads 8
 set eco_route_layers Metal1-Metal4    ;# the layers that a metal-only revision may change
 set routed_hold_margin 0.06            ;# after extraction; sign-off read SRAM hold 25 ps below the flow
 set routed_cap_margin 12               ;# percent; sign-off's slow corner takes 1.12 times the extracted capacitance
-set routed_setup_margin {}             ;# ns; where set, setup is repaired on the extracted wires too
-set routed_corner_parasitics 0         ;# 1: the routed timing reads each corner at sign-off's capacitance
+# Sign-off times the slow corner at 1.12 times the extracted capacitance. The register reads,
+# behind gates that drive 90 to 105 fF of wire, passed the flow's nominal routed timing by
+# 0.33 to 0.38 ns and sign-off by 0.06 ns in the block, and missed it by 0.10 ns in the
+# derivative (r64). The routed timing reads each corner at sign-off's capacitance, and setup
+# is repaired on the extracted wires with the hold round. The grade sets its own margin.
+set routed_setup_margin 0.35           ;# ns
+set routed_corner_parasitics 1
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {}                     ;# placed before the final detailed route, where a design names them
 # A design may route its clock trunks and the reset tree's top levels by a non-default rule: the
