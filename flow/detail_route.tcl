@@ -115,6 +115,16 @@ if {[llength $decap_cells]} {
   check_antennas -report_file $report_dir/antenna.rpt
 }
 
+# ANTENNAS ON THE DETAILED WIRES
+# The router's own check passed a bank's address net, routed again in the hold round, that
+# sign-off's check read at 201.33 against the limit of 200 (r64). Nets within the margin are
+# bridged on their detailed wires, and the router then cures what the bridges leave.
+if {$routed_antenna_margin ne ""} {
+  repair_antennas $antenna_cell -ratio_margin $routed_antenna_margin
+  route_in_detail
+  check_antennas -report_file $report_dir/antenna.rpt
+}
+
 # CHECKPOINT
 # Written ahead of extraction, which drops the router's patches.
 write_db $build_dir/route.odb

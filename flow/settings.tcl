@@ -151,6 +151,7 @@ set overflow_retries 4                 ;# final routes with Metal2 and Metal3 ea
 set adjustment_step 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 20
+set routed_antenna_margin 5            ;# percent, on the detailed wires after the last route
 set mouth_depth 50.0                   ;# either side of a channel's spine end, for its overflow
 set route_threads 8
 set eco_route_layers Metal1-Metal4    ;# the layers that a metal-only revision may change
