@@ -254,10 +254,12 @@ x16-150-place:
 x16-150-reports:
 	$(X16_150_MAKE) report-channels report-bank-reads report-slack-classes report-slack-classes-final report-fill report-spares \
 	  report-coupling
-# The grade takes the derivative's pins from a table written from the derivative's LEF, and its
-# LEF must then match the derivative's in outline, pin names, layers and places.
-pin-table: build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef
-	scripts/write_pin_table.py $< > flow/pins_x16.tcl
+# The block and the derivative keep their released pins from tables written from their LEFs,
+# and the grade takes the derivative's. The grade's LEF must then match the derivative's in
+# outline, pin names, layers and places.
+pin-table: build/alwar_ssq/handoff/alwar_ssq.lef build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef
+	scripts/write_pin_table.py build/alwar_ssq/handoff/alwar_ssq.lef > flow/pins_block.tcl
+	scripts/write_pin_table.py build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef > flow/pins_x16.tcl
 check-same-pins: build/alwar_ssq_x16/handoff/alwar_ssq_x16.lef build/alwar_ssq_x16_150/handoff/alwar_ssq_x16_150.lef
 	@mkdir -p build/checks_x16_150/logs
 	scripts/check_same_pins.py $^ > build/checks_x16_150/logs/same_pins.log 2>&1; code=$$?; \

@@ -34,7 +34,10 @@ set site CoreSite
 set core_utilization 0.46
 set core_aspect 1.4                    ;# width over height
 set core_margin {7.56 7.56 4.8 4.8}    ;# bottom top left right
-set core_size {}                       ;# width and height, where another design's outline is kept
+# Released outline and pins, kept so that a chip takes any later build in the same slot. Laid
+# out again for the core reset fix, the die came out one site narrower (r64). The pin table is
+# written from the released abstract view (make pin-table).
+set core_size {2408.16 1719.90}         ;# width and height, where another design's outline is kept
 set channel_height 110.0               ;# between facing pin edges
 set pin_edge_halo 10.0
 set full_halo 40.0
@@ -63,7 +66,7 @@ set axi_span 640.0                     ;# each AXI group, either side of clk
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_spacing {}                     ;# options of the pin placer, which packs pins at two tracks
-set pin_table {}                       ;# a table of place_pin commands that replaces the pin placer
+set pin_table flow/pins_block.tcl      ;# a table of place_pin commands that replaces the pin placer
 
 # ROOT CLOCK GATES AND ECO ROOM
 set root_gates {u_cg_access u_cg_lane u_cg_exec}

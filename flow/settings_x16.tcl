@@ -8,6 +8,11 @@ set design_top alwar_ssq_x16
 # horizontal routing over them overflowed by one track in every easing step.
 set pin_spacing {-min_distance 4 -min_distance_in_tracks}
 
+# RELEASED OUTLINE AND PINS
+# As the block's, from release 1.1 (flow/pins_x16.tcl, which the grade takes too).
+set core_size {2435.04 1738.80}
+set pin_table flow/pins_x16.tcl
+
 # RESET TREE
 set reset_tree 1
 
