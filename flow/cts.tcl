@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -sink_clustering_size $cluster_size
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}[expr {$max_sink_slew ne "" ? [list -max_sink_slew $max_sink_slew] : {}}]
 
 # Clock leaves, each with the root of its branch and its inversions. The clock pins of flops
 # and of clock gates are the sinks.

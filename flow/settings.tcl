@@ -131,6 +131,7 @@ set reset_tree_spread 1.0              ;# ns, arrival spread over the sinks that
 set leaf_size 8                        ;# the library's fanout limit
 set eco_leaf_size 6
 set cluster_size 6
+set max_sink_slew {}                   ;# ns at the registers' clock pins, where the tree builder is given a limit
 set eco_leaf_reach 20.0                ;# ring around each ECO region whose leaves keep spare slots
 set eco_parent_reach 150.0             ;# from a full leaf in a region to the net that drives its new half
 set eco_move_reach 40.0                ;# how far a single sink may move to another leaf

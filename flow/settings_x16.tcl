@@ -13,6 +13,13 @@ set pin_spacing {-min_distance 4 -min_distance_in_tracks}
 set core_size {2435.04 1738.80}
 set pin_table flow/pins_x16.tcl
 
+# CLOCK TREE
+# A leaf buffer of the tree builder's stood 400 um from six AXI4 write-data registers, which
+# lie on both sides of a result bank, and their clock slew came to 173 ps at the typical
+# corner against sign-off's 150 (r64). With a slew limit at the registers' pins the tree keeps
+# every leaf short: 106 ps.
+set max_sink_slew 0.2
+
 # RESET TREE
 set reset_tree 1
 

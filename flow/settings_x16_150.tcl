@@ -17,6 +17,10 @@ set ::env(SSQ_CROSSING_NS) 6.4
 set core_size {2435.04 1738.80}
 set pin_table flow/pins_x16.tcl
 
+# CLOCK TREE
+# The grade's tree is built as it was signed off, without the derivative's slew limit.
+set max_sink_slew {}
+
 # REGISTERS AT THE BANKS' PINS
 # At 6.666 ns a bank's 5.5 ns read leaves about 0.9 ns to the register that takes it. The
 # result banks' AXI4 write data registers sat in the south band beside the write channel, up to
