@@ -249,7 +249,7 @@ pins and supply are as above. ECO one can be laid into it as the revision
 ``alwar_ssq_x16_150-eco1`` (``make x16-150-eco1``, ``make x16-150-eco1-handoff``), which
 keeps every cell where it is and changes only metal and via layers:
 
-- Masks that differ from the grade's: Metal1 to Metal5 and Via1 to Via4 (r57). The base
+- Masks that differ from the grade's: Metal1 to Metal5 and Via1 to Via4 (r57, r64). The base
   layers (Activ, GatPoly, Cont, the implants and wells), the pins, TopVia1, TopMetal1,
   TopVia2 and TopMetal2 are the same shape for shape (``make report-layer-diff``). Metal5 and
   Via4 change because 68 of the base nets that gain loads carry Metal5 wires; a route held to
@@ -260,20 +260,19 @@ keeps every cell where it is and changes only metal and via layers:
   ``alwar_ssq_x16_150``, as ECO one does in the block, so the chip tells the two apart by the
   hand-off folder and by the ECO's behaviour, not by a register: the ID register reads
   ``0x5351_0110`` in both. A chip that holds the revision must use the revision's views.
-- It meets 150 MHz with the grade's margins: setup +0.242 ns (the grade's own worst path),
-  hold +0.006 ns, the revision's own paths +0.885 ns and more (r57), and passes the release
-  bars (r61).
+- It meets 150 MHz with the grade's margins: setup +0.274 ns (the grade's own worst path) and
+  hold +0.083 ns on r64's layouts, as in release 1.3 (+0.242 and +0.006 ns there, the revision's
+  own paths +0.885 ns and more, r57), whose revision passed the release bars (r61).
 
 .. figure:: ../runs/x16_150_eco1_changes.png
    :width: 70%
 
    What the revision changes against the grade, over the grade's die: the wires and the
    router's vias that it adds (red) and removes (blue), almost all in and around the arbiter's
-   ECO room by the AXI4 pins at the south edge and out to the access sequencer's kit that it
-   uses, with three metal shapes changed at each of three points elsewhere. Metal1
-   1,534 shapes added and 1,234 removed, Metal2 5,073 and 2,782, Metal3 3,937 and 2,271,
-   Metal4 1,184 and 633, Metal5 399 and 294, Via1 1,001 and 551, Via2 1,550 and 961, Via3 517
-   and 247, Via4 214 and 159 (``make x16-150-eco1-picture`` on the build of r60).
+   ECO room by the AXI4 pins at the south edge and up to the access sequencer's kit that it
+   uses. Metal1 1,640 shapes added and 1,283 removed, Metal2 5,345 and 2,868, Metal3 4,266 and
+   2,370, Metal4 1,250 and 779, Metal5 344 and 331, Via1 1,052 and 586, Via2 1,638 and 983,
+   Via3 571 and 298, Via4 181 and 177 (``make x16-150-eco1-picture`` on the build of r64).
 
 Outline and layers
 ------------------

@@ -558,8 +558,10 @@ timing of rready and bready). From then on CI runs coverage as well as the bench
 mutants, and a change to rtl/ needs its reason from a report, a review finding or a
 failing test. Since then rtl/ has changed for the second review of the plan (DR-19, DR-20 and
 DR-22 of the design review), for a held-request load seen in the simulation of a fabric
-reset, and for the ECO hooks above, without which each ECO edit would have had to rebuild
-logic cones of the base.
+reset, for the ECO hooks above, without which each ECO edit would have had to rebuild
+logic cones of the base, and for the core's read data and error flag, which lost their reset
+so that a core reset cannot change them while the fabric samples them (Resets). That last
+change laid every design out again (r64, r65).
 
 Sixteen-lane derivative
 -----------------------
@@ -568,7 +570,7 @@ The derivative ``alwar_ssq_x16`` is the same RTL with ``LANES`` at 16, the lane 
 the specification's plan, so that a 5x5 filter yields 16 output pixels every 25 cycles.
 Its top (rtl/alwar_ssq_x16.v) is written by scripts/derive_top.sh from the block's top,
 with only the module name and the parameter changed, and ``make check-derived`` fails if
-the committed copy differs. The block's netlist and layout stay as released. The
+the committed copy differs. Adding it left the block's netlist and layout as they were. The
 derivative has its own design file (design_x16.json, whose bench defines ``SSQ_DUT`` so
 that the unchanged testbench instantiates it), build folder (build/alwar_ssq_x16) and
 layout settings (flow/settings_x16.tcl), which the flow reads after the block's and which
@@ -697,7 +699,9 @@ core it put 365 of the 483 pins elsewhere than in the derivative (r28), so the g
 the derivative's pins from a table (flow/pins_x16.tcl, one ``place_pin`` a pin, written from
 the derivative's hand-off LEF by scripts/write_pin_table.py, ``make pin-table``). ``make
 check-same-pins`` compares the two hand-off LEFs: the same outline, pin names, directions,
-layers and shapes.
+layers and shapes. The block and the derivative keep their released cores and pins in the
+same way (flow/pins_block.tcl, flow/pins_x16.tcl), since the netlists of the core reset fix
+sized each die one site narrower and the pin placer moved every pin (r64).
 
 Closing the period. At the first placement with the new clock (r28) the failing endpoints
 were the bank reads into the crossbar (278, worst -0.278 ns) and into the AXI4 write data

@@ -172,3 +172,15 @@ rule, which a trial showed (r62) but the release does not carry.
 build/alwar_ssq_x16_150/handoff and build/alwar_ssq_x16_150_eco1/handoff: GDS, LEF abstract,
 netlist, ``func`` and ``shift`` SDC, and a SPEF and a Liberty view for each of the slow,
 typical and fast corners, all named ``alwar_ssq_x16_150``.
+
+After release 1.3
+-----------------
+
+Every design has changed since release 1.3, and no release carries the change yet. The core's
+read data and error flag of the register handshake have no reset (commit 4837b38), so a core
+reset can no longer change them while the fabric samples them. The interface note's Response
+timing and Resets give the outcome at a core reset. All six designs were laid out again, the
+block and the derivative on their released outlines and pins: a clean ``make signoff`` of
+782df98 (r64) passed the base, ECO one, the grade and the grade's revision, left ECO two OPEN
+on its mutants as before, and failed the derivative's clock slew, which f833f39 mended (r65).
+The layouts of releases 1.0 to 1.3 stay buildable from their tags.

@@ -657,3 +657,26 @@ of r13 and r14 are the recorded cell areas of runs/signoff.csv plus the SRAMs.
      - 0
      - 2,074,522 (grade), 2,074,522 (revision)
      - r63_clean_signoff_two_at_a_time.rst
+   * - r64
+     - 4837b38 to 541a770 (trials), 782df98 (clean checkout)
+     - the core's answer out of the core reset, all six designs laid out again; make signoff
+       at 782df98: base, ECO one, grade and revision PASS, ECO two OPEN (mutants), derivative
+       FAIL (clock slew 173 ps); check-views fails on the block's slow views
+     - +0.481, +0.481, +0.396; +0.274 (grade and revision)
+     - 0
+     - +0.094, +0.094, +0.094; +0.083 (grade and revision)
+     - 0
+     - 0
+     - 1,990,811, 1,992,978, 1,991,514; 2,071,550 (grade)
+     - r64_core_answer_no_reset.rst
+   * - r65
+     - f833f39, clean checkout
+     - the derivative's tree with a slew limit of 0.2 ns: SIGNOFF PASS, its own checks and bad
+       cases as they should; the block's and the grade's DEFs as in r64
+     - +0.349
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 2,038,251
+     - r65_x16_tree_slew_limit.rst
