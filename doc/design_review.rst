@@ -244,12 +244,12 @@ so the fixes are the derivative's.
      - ``make report-bank-reads`` (``make x16-reports``): worst read +0.697 ns against the
        block's +0.519 ns, the first stage driving 69 fF against 154 fF (r23)
    * - X-3
-     - The core's copy of ``hresetn`` changes no port under the two-cycle minimum fabric
-       reset, since the request is held low at least as long
+     - The core's copy of ``hresetn`` changes no port under the minimum fabric reset at
+       the allowed clocks, since the request is held low at least as long
      - low
      - specified: the interface note (Resets) says the copy is redundant for every legal
-       fabric reset; the RTL stays as released, and Open items (Common to all designs)
-       lists it as a weakness
+       fabric reset at the allowed clocks; the RTL stays as released, and Open items
+       (Common to all designs) lists it as a weakness
      - the mutants that hold the copy high survive every bench run: ECO two's survivor 16
        (r18) and the derivative's survivor 15 (r24)
 

@@ -419,9 +419,9 @@ Clocks
      - 0.6 ns
      - 0.05 ns
 
-The two clocks are asynchronous. The block needs no phase or frequency relation between
-them beyond the reset widths in Resets, which count cycles of both, and every path from one
-to the other lies inside the block. The uncertainties
+The two clocks are asynchronous. They need no phase relation. ``clk`` must run at 25 MHz
+or faster, and the reset widths in Resets count cycles of both. Every path from one to the
+other lies inside the block. The uncertainties
 above are those the block was signed off with, so they must cover the jitter of the
 clocks that the chip delivers. The constraints take a 50% duty cycle. ``clk`` enters at
 the middle of the south edge, where the tree's root buffer and the three root clock gates

@@ -26,7 +26,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - core clock, 137 MHz (7.299 ns)
+     - core clock, 137 MHz (7.299 ns), at least 25 MHz
    * - ``rst_n``
      - in
      - 1
@@ -669,13 +669,17 @@ cycles and at least three ``clk`` cycles, and ``rst_n`` must be held low for at 
   synchronized request, so a reset that falls near that edge changes nothing. A stream in flight goes on. The core takes no transfer until it has seen the
   request low after either reset, so no transfer is repeated or invented.
 - The core also keeps a synchronized copy of ``hresetn`` (``u_regs.u_fabric_sync``), which
-  withdraws a transfer and disarms the handshake while it is low. Within the two-cycle
-  rule above it changes no port: the fabric reset holds the request low for at least as
-  long, and the core's view of the request low already withdraws the transfer and disarms
-  the handshake on the same edge. The copy would act alone only for a fabric reset shorter
-  than this note allows, which its own synchronizer can miss as well, so it is redundant
-  for every legal reset. It stays in the RTL as released, and it is listed in Open
-  items (Common to all designs).
+  withdraws a transfer and disarms the handshake while it is low. For a reset as long as
+  this section asks, with ``clk`` no slower than the port table allows, it changes no port.
+  While the reset is low the fabric holds the request low at least as long, and the core's
+  view of the request low already withdraws the transfer and disarms the handshake on the
+  same edge. After the release, a ``clk`` edge samples ``hresetn`` high before the first
+  request can rise, so the copy and the request's synchronizer, which have the same depth,
+  show the fabric out of reset with the request low, and the core arms the handshake. The
+  copy would act alone only for a fabric reset shorter than this section allows, which its
+  own synchronizer can miss as well, so at the allowed clocks it is redundant for every
+  legal reset. It stays in the RTL as released, and it is listed in Open items (Common to
+  all designs).
 - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is accepted. It waits two
   cycles for the synchronizers to hold true samples, and only then is CORE_READY tested
   for the ERROR rule. HSTATUS reads 0 in those two cycles, even with the core running.

@@ -128,8 +128,9 @@ Common to all designs
   meet the 7.0 ns crossing bound, so its recovery and removal are timed by the project's
   own check instead (run r16).
 - The core's synchronized copy of ``hresetn`` (``u_regs.u_fabric_sync``) changes no port
-  for any fabric reset that the interface note allows, so it is redundant. It stays in
-  the released RTL, and mutants that hold it high survive in ECO two and the derivative.
+  for any fabric reset that the interface note allows at the clocks it allows, so it is
+  redundant. It stays in the released RTL, and mutants that hold it high survive in ECO
+  two and the derivative.
 - The sign-off bench sees only the ports. The checks that look inside the design (token
   races, the core's copy of a held request, the ECO rules) run in the probed builds, and
   only ``make lanes13`` of them runs in CI. The race of DR-17 is hit at one of seven

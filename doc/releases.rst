@@ -184,3 +184,7 @@ block and the derivative on their released outlines and pins: a clean ``make sig
 782df98 (r64) passed the base, ECO one, the grade and the grade's revision, left ECO two OPEN
 on its mutants as before, and failed the derivative's clock slew, which f833f39 mended (r65).
 The layouts of releases 1.0 to 1.3 stay buildable from their tags.
+
+The integration notes (Clocks) and the interface note's port table now give ``clk`` a lowest
+frequency of 25 MHz. The register handshake that needs it is the same in every release, so
+the limit holds for releases 1.0 to 1.3 as well.
