@@ -21,6 +21,9 @@ $(foreach setting,$(GRADE_ENV),$(eval export $(setting)))
 CLK_PERIOD_NS := $(or $(SSQ_CLK_PERIOD_NS),7.299)
 
 include tools/tools.mk
+# The kit's paths reach every recipe, the checks' and pictures' own OpenROAD runs among them,
+# in a shell that does not set them.
+export FLOW_HOME PDK_ROOT
 
 # Views that the routing stages and the GDS merge read
 ROUTE_COMMON := $(SETTINGS) flow/timing_summary.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES)
